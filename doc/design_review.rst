@@ -1,0 +1,86 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it, at normal
+operation, at its limits, at errors and at mode changes, and by recomputing its
+area, timing, clock, power and scan budgets. Each row gives the failing case,
+its severity, the fix taken into the plan and the interface specification, and
+the test or run that covers it. Bench runs are named by their ``+test=``
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 31 26
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - An update applied on arrival moves a capture that is already open and changes the phase inside a window, and an error formed against the window centre counts the last correction twice, so the loop oscillates with a six-symbol period.
+     - serious
+     - The capture latches its timing, which travels with the metric. The error is taken against the loop's current estimate. Updates wait in the lane's shadow register and are applied in the discarded prefix.
+     - ``settle``: a constant 0.3-sample offset settles without oscillation, and window content is continuous. ``workload``: timing and sampling-clock offset on every carrier.
+   * - The replay of symbol n and the capture of symbol n+1 use the same bank for L - 1 samples, so a controller that serves only one of them flattens half the lags.
+     - serious
+     - Capture and replay have separate pointers. The capture address runs on from one capture to the next, so the two use different addresses, and the slot schedule puts them in different cycles.
+     - ``workload`` and ``boundary16``: the metric matches the model at every boundary. The lane-alone throughput script at 8 and 32 lags.
+   * - With an extended prefix every lag inside the extra 256 samples correlates a true copy, so the peak lies anywhere on a plateau.
+     - serious
+     - The record of an extended-prefix symbol is flagged and the loop makes no update from it. The framer still skips 544 samples.
+     - ``extended_prefix``: no update on that symbol, unchanged timing, window at sample 544.
+   * - With 16 lags the offsets run from -8 to +7. An error taken against the centre of the entries (7.5) leaves every carrier half a sample late.
+     - moderate
+     - Lag k stands for an offset of k - L/2, and the error uses L/2.
+     - ``settle`` and the model's own test of the lag centre.
+   * - A peak at lag 0 or L-1 has no neighbour, a parabola through an edge can give a minimum, and all-zero input gives 0/0.
+     - serious
+     - An edge peak sets the timing from the capture's own timing plus or minus L/2 and leaves the integrator alone. A denominator that is not negative gives delta = 0, delta is clamped to one half, and energy below the threshold gives no update.
+     - ``search_edges`` (offset beyond the window, both sides) and ``zero_flat`` (zero input and a flat metric, no X on any output).
+   * - Holding the divider in reset stopped ``clk_quarter``, so a bus access to a datapath register could wait for the whole reset. A handshake reset on one side only completed or replayed a transfer.
+     - serious
+     - The divider runs through reset. The datapath reset status is synchronized into ``clk_ahb`` and such accesses end with ERROR. Either reset clears both ends of the handshake.
+     - ``reset_datapath``, ``reset_ahb`` and ``reset_min``: each reset alone in mid-traffic, at its minimum length, in each cycle of a transfer, and an access in the first cycle after it ends.
+   * - After a reset or an enable change the first replay reads capture words that were never written, so X spreads from the peak lag to the integrator and the east port.
+     - serious
+     - A capture-complete flag per carrier, cleared on reset and on enable changes and set only by a whole capture, gates the metric.
+     - ``config_change`` and the four-state simulation of the top after reset.
+   * - The kit's bank model ORs a write into the old word and starts as X, so every read after the first wrap of the window is wrong.
+     - serious
+     - The project's bank model replaces the word. Read data is used only in the cycle after a read.
+     - ``workload`` wraps every window many times. Gate-level runs use the same model.
+   * - Four 132 um bank slots did not fit a 500 um die, and the 2:1 outline left a 28 um strip between the bank rows.
+     - serious
+     - Die 488 x 244 um, lanes 112 x 60 um at a 124 um pitch, 24 um pin channels, 9.1 um gaps, plain channels at most 12 um.
+     - Floorplan check in CI, and the layout picture.
+   * - Flops at the centre have short trees (about 250 ps) and lane flops are reached at about 480 ps, so configuration and reset paths see 210 ps of skew. Inside a lane ``clk_half`` and ``clk_core`` differ by about 100 ps at the crossing flops.
+     - serious
+     - One arrival target for every core, half and quarter sink, with short trees padded. The lane balances ``clk_half`` to ``clk_core``. The 100 ps budget is split 30 ps at the top and 70 ps in a lane.
+     - Insertion and skew script on the final layout, per level and flat, at every corner.
+   * - Released straight from ``test_mode``, the divider's bits could leave reset on different edges, so ``clk_quarter`` would rise with the falling edge of ``clk_half``.
+     - serious
+     - ``test_mode`` reaches the divider through a ``clk_core`` synchronizer, so the release is a timed synchronous clear.
+     - Four-state divider simulation after reset and after scan shift, with ``test_mode`` released at every divider phase.
+   * - A 16-lag lane holds about 6,000 flops, more than four chains of 1,400.
+     - moderate
+     - Eight lane chains and four top chains, each at most 1,000 flops.
+     - Floorplan and scan check in CI, and the scan shift simulation.
+   * - The ``clk_core`` insertion estimate with LVT buffers on M7 is 530 to 570 ps against 595 ps.
+     - moderate
+     - The trunk is built by script with sized buffers and a wide, spaced route.
+     - Insertion-delay report from the corner pin at every corner.
+   * - Two edge peaks in a row (the second from a capture already in flight) each stepped the estimate by L/2, so the estimate overshot to -16 and the loop cycled with windows up to 8 samples early or 9 late.
+     - serious
+     - An edge peak sets the estimate to the capture's own timing plus or minus L/2, so the second edge peak lands on the same value.
+     - ``search_edges``: a true start of -8 settles at -8 after the first step.
+   * - Shadow values taken at the old window start were too late, because the delayed stream's window start (544) is the first FFT sample, so a correction to an earlier start lost samples that were already discarded.
+     - serious
+     - The shadow is applied at output 144 of each symbol, which is after the update deadline and the previous window and before any new start with its filter history.
+     - ``settle`` and ``workload``: every window has exactly 4,096 samples at the tracked start.
+   * - A constant sampling-clock offset walks the timing out of the 512-sample realignment window in about 50 ms.
+     - serious
+     - Not fixed in the block. The timing range is stated as plus or minus 224, the loop clamps there and sets ``LIMIT_STATUS``, and the radio unit's software moves the deframer's reference. Automatic re-centring needs the deframer's reference to move with it, and is still open.
+     - ``realign_edges``: the clamp at both limits and ``LIMIT_STATUS``.
+   * - The port budgets had no clock reference, so with about 500 ps of insertion the ``fft_`` outputs were due before their flop was clocked, and the ``rx_`` inputs needed 500 ps of hold.
+     - serious
+     - The budgets count from the mean clock arrival at the port registers, and the neighbours' registers must be clocked within 30 ps of that arrival, as an integration requirement handed to the clock owner with the insertion-delay report.
+     - Sign-off timing (port budgets from the mean arrival) and the insertion-delay report.

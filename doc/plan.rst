@@ -1,0 +1,313 @@
+Symbol aligner design plan
+==========================
+
+The symbol aligner sits between the JESD204C deframer and the FFT of an FR2
+radio unit. It takes eight receive lanes, each carrying two interleaved
+400 MHz carriers of 16-bit I/Q at 983.04 Msps, finds the start of every OFDM
+symbol on all 16 carriers, corrects timing and sampling-clock offset, and
+hands each FFT a 4,096-sample window. It is built on ASAP7 for 1.0625 GHz at
+SS, 0.63 V, 100 C.
+
+The top level ``symbol_aligner`` holds eight copies of the hardened lane
+partition ``aligner_lane``, 32 single-port SRAM banks (``fakeram_256x64``),
+eight bank controllers, one tracking loop, the AHB-Lite register file and the
+clock and reset unit. What is seen at the ports and registers is given in the
+interface specification. This document gives the structure, the clocking and
+the floorplan, and derives the sizes and margins.
+
+Data flow
+---------
+
+A lane registers its west port, checks that carriers alternate, and packs two
+samples of one carrier into each 64-bit ring word. Every word goes to the
+carrier's window bank, which works as a 512-sample delay line, and the words of
+a capture window also go to the carrier's capture bank. About 4,096 samples
+later the lane reads the capture back in step with the live input and
+correlates the two, so each lag accumulates the product of a tail sample and
+its prefix sample. The product is the same for every lag, so one complex
+multiplier and four squarers serve all lags of a lane, and each lag only owns
+its three accumulators.
+
+When the last lag closes, the peak picker computes the metrics one lag per
+cycle and sends the peak and its neighbours to the tracking loop. The loop
+interpolates the fractional peak, runs a proportional-integral update for that
+carrier and returns the integer timing, the fractional phase and the phase
+step. The lane keeps them in a shadow register until its delayed stream
+reaches a point in the discarded prefix. The Farrow resampler then works at the
+new position, and the framer cuts the 4,096-sample window from its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``lane_input``
+     - core
+     - registers the west port, checks carrier alternation, drops samples in reset
+   * - ``ring_packer``
+     - core to half
+     - packs two samples of a carrier per word, drives the ring write port
+   * - ``cp_correlator``
+     - core
+     - prefix and tail products, per-lag correlation and energy accumulators
+   * - ``peak_picker``
+     - core to half
+     - lag metrics, peak search, metric port
+   * - ``ring_unpacker``
+     - half to core
+     - capture replay and window samples from the ring read port
+   * - ``farrow_resampler``
+     - core
+     - cubic Lagrange interpolator, 24-bit phase accumulator per carrier
+   * - ``fft_framer``
+     - core
+     - skips the prefix, emits the window with its tags
+   * - ``lane_control``
+     - core, half
+     - configuration copies, update port and shadow registers, status
+   * - ``bank_ctrl`` (8)
+     - half
+     - slot schedule, bank enables and addresses for one lane's four banks
+   * - ``bank_ram`` (32)
+     - half
+     - wrapper of ``fakeram_256x64``
+   * - ``tracking_loop``
+     - quarter
+     - round robin over 16 carriers, interpolation, loop update, carrier state
+   * - ``ahb_regs``
+     - ahb, quarter
+     - AHB-Lite slave and register map, the only asynchronous crossing
+   * - ``clock_reset``
+     - core
+     - divider, test clock muxes, reset synchronizers and sequencer
+
+Timing search sizes
+~~~~~~~~~~~~~~~~~~~
+
+``SEARCH_LAGS`` (L) sets the size of the lane. A capture holds 288 + L - 1
+samples, which is 152 words at 16 lags and 160 at 32, so the 256-word capture
+bank holds one capture and the start of the next at every accepted L. Each lag
+has correlation and energy accumulators of 42 bits for each carrier, because a
+product of two 16-bit samples needs 32 bits and a sum of 288 of them adds 9.
+At 16 lags that is 16 x 2 x 3 x 42 = 4,032 flops, most of the lane's 6,000.
+
+Realignment window
+~~~~~~~~~~~~~~~~~~
+
+The resampler reads the delay line at ``256 - T`` samples behind the write
+position. We keep 32 samples clear at each end of the 512-sample window for
+the interpolator's four taps and the read latency, so ``T`` is held to
+plus or minus 224. A constant sampling-clock offset moves the true start by
+``491.52e6 x offset`` samples per second, so at 10 ppm the timing walks 224
+samples in about 46 ms. The loop then clamps and sets the carrier's
+``LIMIT_STATUS`` bit, and the radio unit's software must move the deframer's
+symbol reference by whole samples (or write the timing registers) before the
+clamp is reached. We did not put an automatic re-centring in the block,
+because it needs the deframer's reference to move with it.
+
+Update timing
+~~~~~~~~~~~~~
+
+Symbol n's last lag closes about L/2 samples after the boundary, and the loop
+result reaches the lane's shadow within 10 ``clk_quarter`` cycles (37.6 ns,
+about 19 samples of one carrier). The shadow is applied when the delayed
+stream reaches output 144 of the next symbol, which is 400 input samples
+(0.81 us) after the boundary. That point is later than the 600 ns deadline for
+all 16 updates, later than the end of the previous window, and earlier than
+the next window start (288 at least) with its three samples of filter history.
+A capture latches its timing at sample 2,048 of the symbol before, so symbol
+n's result first moves the capture of symbol n+2, and the loop forms its error
+against its own current estimate, never against the capture's timing alone.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Loads
+   * - ``clk_core``
+     - port, southwest corner
+     - 941 ps
+     - 30 / 10 ps
+     - lane datapath, divider
+   * - ``clk_half``
+     - divider
+     - 1,882 ps
+     - 55 / 10 ps
+     - banks, bank controllers, lane ring, metric and update ports
+   * - ``clk_quarter``
+     - divider
+     - 3,764 ps
+     - 110 / 10 ps
+     - tracking loop, quarter side of ``ahb_regs``
+   * - ``clk_ahb``
+     - port, north
+     - 4,000 ps
+     - 120 / 10 ps
+     - bus side of ``ahb_regs``
+   * - ``scan_clk``
+     - port, south
+     - 10 ns
+     - 120 / 10 ps
+     - every scan flop in mode shift
+
+The modes are ``func`` and ``shift``. The divider is a two-bit counter at the
+clock root in the centre of the bank band. Its outputs are inverted so that
+both divided clocks rise when the counter wraps from 3 to 0, and ``clk_core``
+leaves the root through a stage matched to the divider's output stage. Each
+functional clock then passes a clock mux that selects ``scan_clk`` when
+``test_mode`` is high. The SDC creates ``clk_half`` and ``clk_quarter`` as
+generated clocks on the cells after the divider flops. Every path among
+``clk_core``, ``clk_half`` and ``clk_quarter`` is timed, with no exception.
+``clk_ahb`` is asynchronous. Its crossings carry a maximum delay of one
+``clk_quarter`` period, ignoring clock latency, and no hold check.
+
+The divider runs through reset. It is cleared in the first ``clk_core`` cycle
+of a datapath reset and while ``test_mode`` is high, and ``test_mode`` reaches
+it through a ``clk_core`` synchronizer, so the release is a timed synchronous
+clear and both divided clocks restart on the same edge after reset and after
+scan shift.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets, from the ``clk_core`` pin, are an insertion delay of at most
+595 ps for ``clk_core`` and 714 ps for the divided clocks, 100 ps of skew
+within a domain, and 100 ps between ``clk_core`` and a divided clock at
+crossing flops. The trunk runs about 360 um from the corner to the root and
+240 um more to the farthest lane pin. At 35 to 43 ps per 100 um of buffered
+M7 at SS, 60 to 90 ps at the root and 180 ps inside a lane, ``clk_core`` lands
+at 480 to 570 ps. The margin is thin, so the trunk is built by script with
+sized buffers and a wide, spaced route.
+
+Every sink of the three synchronous clocks, at the top and in the lanes,
+shares one arrival target of about 500 ps at SS, because flops at the centre
+exchange data with flops deep in the lanes. The short trees near the root are
+padded to it. Of the 100 ps between ``clk_core`` and a divided clock, 30 ps is
+allowed between lane pins at the top and 70 ps inside a lane.
+
+Port timing reference
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the edge at the ``clk_core`` pin. Measured from the pin, an
+``fft_`` output would have to be valid 941 - 30 - 420 = 491 ps after the edge,
+before its own flop is clocked at about 500 ps. The budgets close only if the
+deframer's launching flops and the FFT's capturing flops are clocked at the
+same arrival as the block's port registers. This is an integration requirement
+for the clock owner: the neighbours' registers must be clocked within 30 ps of
+the mean arrival that the insertion-delay report gives for each corner, early
+and late. The SDC applies the same reference through the sign-off tool's mean
+arrival procedure.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer on
+``clk_core``. The core, half and quarter resets are then released together on
+a ``clk_core`` edge at which both divided clocks rise. ``ahb_hresetn`` is
+synchronized on ``clk_ahb`` in the same way. Every flop except the
+synchronizers and the divider has a synchronous reset (the kit's scan flops
+have no reset pin), so the clocks must run during reset. Lanes receive
+``rst_core_n`` and ``rst_half_n`` already synchronized and register them once
+before fanout.
+
+The minimum lengths come from the slowest path that each reset must clear.
+``rst_n`` must reach the bus side, so that a waiting access ends with ERROR.
+That takes two ``clk_core`` flops, one register stage and two ``clk_ahb``
+flops, or about 3 ns + 8 ns + one bus cycle. It must also give the quarter
+domain at least two of its edges. We set 32 ``clk_core`` cycles (30 ns), which
+covers both with margin. ``ahb_hresetn`` must reach the quarter side of the
+handshake through two ``clk_quarter`` flops (up to 11.3 ns) and clear it, so we
+set 8 ``clk_ahb`` cycles (32 ns).
+
+A datapath reset alone clears the lanes, bank controllers, loop and
+configuration, while the bus keeps answering. An access to a datapath register
+then ends with ERROR, and ``ID`` and ``RESET_STATUS`` still read. A bus reset
+alone clears the bus side and the quarter side of the handshake, and the
+datapath keeps running with its configuration.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle of 488 x 244 um. Lanes 0 to 3 form the north row
+and lanes 4 to 7 the south row, each from west to east, at a pitch of 124 um
+(112 um lanes and 12 um channels), so the width is 4 x 112 + 3 x 12 + 2 x 2 =
+488 um. The bank band lies between the rows, with the north lanes' 16 banks in
+its upper row and the south lanes' in its lower row. The height is
+2 + 60 + 12 + 42 + 12 + 42 + 12 + 60 + 2 = 244 um.
+
+Each lane's four banks sit in a 124 um slot beside it. A bank is 16.72 x 42 um
+with its signal pins on one 42 um edge on M4, so banks are placed as facing
+pairs (MY and R0) around a 24 um pin channel. A pair is 16.72 + 24 + 16.72 =
+57.44 um wide, two pairs fill 114.9 um, and 9.1 um is left to the next slot.
+The top's logic lives in the 16 pin channels (1,008 um2 each). Each holds its
+pair's bank registers, read multiplexers and hold buffers. The four channels
+nearest the centre also hold the tracking loop, the AHB slave and the clock
+root with the divider. Plain channels (between lanes, between a lane row and
+its bank row, between the bank rows, and the gaps between slots) hold only
+routing and repeaters, and none is wider than 12 um.
+
+A lane is 112 x 60 um at 58% starting utilization, which leaves 3,898 um2 for
+cells. Its ``rx_`` pins are on its west edge, its ``fft_`` pins on its east
+edge, and the ring, metric, update, configuration, clock and scan pins on the
+edge that faces the band, with the clocks at its centre. North lanes are placed
+R0 and south lanes MX, so the same edge faces the band in both rows. Lanes
+route on M2 to M5 with supply pins on M5. The top routes to M7. The ``rx_`` and
+``fft_`` nets of inner lanes cross the lanes on M6, and the AHB nets come down
+the centre channel from the north edge.
+
+Power
+-----
+
+Lanes carry M1 and M2 followpins and M5 straps. The top adds M6 and M7 straps
+over lanes, banks and channels, and connects to the lanes' M5 and the banks'
+M4 pins. Static IR drop is held to 3% per rail in total, at the workload's
+power with 4 mW per bank. The lane takes 1% (6.3 mV) and the top 2%
+(12.6 mV), because the two drops add.
+
+Threshold flavours
+------------------
+
+Flops and clock buffers are LVT. Synthesis and repair may use RVT and SLVT
+cells, and SLVT is held to at most 25% of cells.
+
+Scan
+----
+
+Every functional flop is a scan flop (SDFH, swapped by an odb script after
+floorplan) except the divider, the synchronizers' first stages and the clock
+mux selects. A lane holds about 6,000 flops in eight chains, and the top four
+chains of its own, each at most 1,000 flops. Every lane chain reaches its own
+top pins, so the top has 68 chains. Clock gates take ``scan_en`` on their test
+enable. Chains are stitched by placement, with a lockup latch where a chain
+crosses clock trees.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, plan
+     - Ceiling in the limits
+     - Main contents
+   * - ``aligner_lane``
+     - 27,000
+     - 54,000
+     - four 16 x 16 multipliers and four squarers, 16 lags x 2 carriers x 3 accumulators, six Horner multipliers
+   * - ``symbol_aligner`` own logic
+     - 17,000
+     - 34,000
+     - 8 bank controllers, loop with divider and two multipliers, 16 carrier states, AHB
+   * - Whole design
+     - 233,000
+     -
+     - plus 32 banks
