@@ -18,7 +18,9 @@ A symbol is a cyclic prefix followed by a 4,096-sample body. The prefix is
 length 4,640). The prefix is a copy of the last samples of the body.
 
 ``SEARCH_LAGS`` (written L below) is the number of lags of the timing search.
-It is a parameter of ``aligner_lane``, set in the design plan.
+It is set once for the whole design in the package ``aligner_pkg`` and is 8
+(the design plan gives the reason). The lane accepts any even value from 8 to
+32.
 
 Top-level ports
 ---------------
@@ -140,9 +142,9 @@ Each carrier has a timing estimate held by the tracking loop: a signed integer
 timing ``T`` (samples, 10 bits), a fractional phase ``mu`` (24 bits, unit
 2^-24 sample) and a phase step ``step`` (signed 24 bits, unit 2^-24 sample
 per sample). ``T + mu`` is the offset of the symbol's true start from the
-deframer's nominal ``rx_sop``. ``T`` is held to -224 to +224. An estimate that
-would leave that range is clamped, and the carrier's bit in ``LIMIT_STATUS``
-is set. Past that point the 512-sample realignment window cannot follow a
+deframer's nominal ``rx_sop``. ``T`` is held to -224 to +224. An estimate or a
+``TIMING_INT`` write that would leave that range is clamped to the limit with
+``mu = 0``, and the carrier's bit in ``LIMIT_STATUS`` is set. Past that point the 512-sample realignment window cannot follow a
 further drift, and the carrier's windows stay at the limit until software
 moves the deframer's reference or writes the timing registers.
 
@@ -203,7 +205,10 @@ forms, with 24 fraction bits:
   estimate, not the one that the capture used.
 * ``tau = tau + nu + (KP * e) >>> 16`` and ``nu = nu + (KI * e) >>> 16``,
   where ``nu`` (register ``OFFSET``, signed, 24 fraction bits) is the drift
-  per symbol.
+  per symbol. The ``tau`` update uses ``nu`` from before this update.
+* ``nu`` is clamped to plus or minus 2^24 (one sample of drift per symbol,
+  about 228 ppm), so that the resampler never drifts more than one sample
+  inside a window. A write to ``OFFSET`` is clamped the same way.
 * ``step = (nu * 15308) >>> 26``, the drift per sample (15308 is
   2^26 / 4384 rounded).
 
@@ -219,7 +224,7 @@ Three cases make no normal update:
    * - ``den >= 0``
      - ``delta = 0``, then the normal update
    * - ``E(p) < ENERGY_THRESHOLD``, or the extended-prefix flag
-     - no update; ``tau`` and ``nu`` unchanged
+     - no update; ``tau`` and ``nu`` unchanged, also on an edge peak
 
 On an edge peak the estimate is set from the capture's own ``T_cap``, never
 stepped from the current estimate, so a second edge peak from a capture that
@@ -263,7 +268,9 @@ The framer sends outputs ``j = cp`` to ``cp + 4095`` of each symbol on the FFT
 port, with ``cp`` 288 or 544 by the symbol's extended-prefix flag. The first
 carries ``fft_sop``, and ``fft_ecp`` with it. A carrier sends windows only while
 it is enabled and seeded. ``fft_valid`` is low in every other cycle, and
-``fft_data`` is then zero.
+``fft_data``, ``fft_sop`` and ``fft_ecp`` are then zero. A disabled carrier is
+still written to its window bank and stepped through the resampler, but gets
+no capture and no window.
 
 Clocks, resets and their lengths
 --------------------------------
@@ -271,14 +278,26 @@ Clocks, resets and their lengths
 ``rst_n`` resets the datapath: the lanes, the bank controllers, the loop, the
 clock divider sequencing and every register of the register map but ``ID``.
 It must stay low for at least 32 ``clk_core`` cycles, with ``clk_core``
-running. Samples are accepted again at most 10 ``clk_core`` cycles after
-``rst_n`` rises. Until then they are dropped, and ``fft_valid`` is low.
+running. The reset reaches the lanes through a synchronizer and one register
+stage in each, so ``fft_valid`` is low from the fourth ``clk_core`` edge after
+``rst_n`` falls. Samples are accepted again at most 10 ``clk_core`` cycles
+after ``rst_n`` rises. Until then they are dropped, and ``fft_valid`` is low.
+
+The clock divider has no reset. It is cleared in the first ``clk_core`` cycle
+in which the synchronized datapath reset is seen, and while ``test_mode`` is
+high. In silicon any start state gives valid divided clocks. In a four-state
+simulation the divided clocks are unknown until that first clear, so a
+simulation must hold ``rst_n`` high, or ``test_mode`` high, for at least 4
+``clk_core`` cycles before the first reset.
 
 ``ahb_hresetn`` resets the register bus interface alone. It must stay low for
 at least 8 ``clk_ahb`` cycles, with ``clk_ahb`` and ``clk_core`` running. It
 clears both ends of the handshake into the datapath, so an access that was
 waiting is either done in full or not at all, and never repeated. The
-datapath keeps running and keeps its configuration.
+datapath keeps running and keeps its configuration. The slave leaves reset
+through a two-stage synchronizer, and until then, after ``ahb_hresetn`` has
+risen, it holds ``ahb_hreadyout`` low. A transfer started in the first cycle
+after ``ahb_hresetn`` rises therefore waits and is then served.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -295,6 +314,8 @@ No port accepts a transfer while the logic behind it is in reset:
      - that access ends with ERROR within 8 ``clk_ahb`` cycles
    * - ``ahb_hresetn`` low
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no access done
+   * - ``ahb_hresetn`` high, slave still in its synchronized reset
+     - ``ahb_hreadyout`` low, the transfer waits
 
 The datapath's reset status reaches the bus clock within 6 ``clk_ahb``
 cycles of ``rst_n`` rising. An access that starts in that time may end with
@@ -307,7 +328,8 @@ The slave answers transfers with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` high. Only 32-bit transfers (``ahb_hsize = 2``) to
 word-aligned addresses are served. Other sizes, unmapped addresses and
 datapath registers during a datapath reset end with the two-cycle ERROR
-response. Writes to read-only registers are ignored. Datapath registers
+response. Writes to read-only registers are ignored, and bits not listed read
+as zero (``TIMING_INT`` reads back zero-extended). Datapath registers
 insert wait states while the access crosses into ``clk_quarter``.
 
 .. list-table::
@@ -382,7 +404,7 @@ insert wait states while the access crosses into ``clk_quarter``.
      - ``LAST_PEAK`` (carrier n)
      - RO
      - 0
-     - [4:0] ``p``; [8] edge peak; [9] ``den >= 0``; [10] extended prefix; [11] low energy; [31:16] update count
+     - [4:0] ``p``; [8] edge peak; [9] ``den >= 0``; [10] extended prefix; [11] low energy; [31:16] count of updates made (normal and edge)
 
 A write to ``TIMING_INT``, ``TIMING_FRAC`` or ``OFFSET`` sets the loop's state
 and sends the carrier's ``T``, ``mu`` and ``step`` to its lane, as an update
