@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+"""Write the testbench case files: scenario, bus actions with expected reads, and windows."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import params, scenario as sc, stimulus as st  # noqa: E402
+from model.aligner import Model  # noqa: E402
+
+HERE = Path(__file__).resolve().parent
+MAGIC = 0x53414331
+HEADER_WORDS = 16
+CARRIER_WORDS = 12
+ACTION_WORDS = 16
+WINDOW_WORDS = 8
+Q12 = st.DELAY_FRACTION
+ALL = 0xFFFF
+
+
+def q12(samples):
+    return int(round(samples * Q12))
+
+
+def base(name, seed, symbols, rho=0xF000, kp=None, ki=None, threshold=None, enable=ALL, gap=0,
+         ecp_mask=0):
+    spec = st.StreamSpec(seed=seed, symbols=symbols, ecp_mask=ecp_mask)
+    scn = sc.Scenario(name, spec, gap_permille=gap)
+    scn.add(sc.SETUP, sc.WRITE, params.CONTROL, enable)
+    if rho is not None:
+        scn.add(sc.SETUP, sc.WRITE, params.RHO, rho)
+    if kp is not None:
+        scn.add(sc.SETUP, sc.WRITE, params.KP, kp)
+    if ki is not None:
+        scn.add(sc.SETUP, sc.WRITE, params.KI, ki)
+    if threshold is not None:
+        scn.add(sc.SETUP, sc.WRITE, params.ENERGY_THRESHOLD, threshold)
+    return scn
+
+
+def state_reads(scn, symbol, carriers, phase=600):
+    for q in carriers:
+        scn.add(scn.at(symbol, phase), sc.STATE, extra=q, slack=3000)
+
+
+def status_reads(scn, symbol, phase=2300, registers=(params.LANE_STATUS, params.LIMIT_STATUS)):
+    for address in registers:
+        scn.add(scn.at(symbol, phase), sc.READ, address, slack=1500)
+
+
+def resync(scn, symbol, q, timing, phase_value, offset, phase=1500):
+    register = params.carrier_register
+    scn.add(scn.at(symbol, phase), sc.WRITE, register(params.TIMING_INT, q), timing & 0x3FF)
+    scn.add(scn.at(symbol, phase), sc.WRITE, register(params.TIMING_FRAC, q), phase_value)
+    scn.add(scn.at(symbol, phase), sc.WRITE, register(params.OFFSET, q), offset & params.MASK32)
+
+
+# Scenarios
+def workload():
+    rng = random.Random(11)
+    scn = base("workload", 101, 7, rho=0xE000)
+    for cs in scn.stream.carriers:
+        cs.tau0 = q12(rng.uniform(-5.0, 5.0))
+        cs.drift = rng.choice((-1, 1)) * q12(rng.uniform(0.01, 0.08))
+    state_reads(scn, 3, range(16))
+    state_reads(scn, 6, range(16))
+    status_reads(scn, 6)
+    return scn
+
+
+def boundary16():
+    rng = random.Random(12)
+    scn = base("boundary16", 102, 6, rho=None, gap=75)
+    for cs in scn.stream.carriers:
+        cs.tau0 = q12(rng.uniform(-7.0, 6.5))
+        cs.drift = q12(rng.uniform(-0.05, 0.05))
+    for symbol in range(2, 6):
+        state_reads(scn, symbol, range(16))
+    status_reads(scn, 5)
+    return scn
+
+
+def extended_prefix():
+    rng = random.Random(13)
+    scn = base("extended_prefix", 103, 6, ecp_mask=0b001001)
+    for cs in scn.stream.carriers:
+        cs.tau0 = q12(rng.uniform(-4.0, 4.0))
+        cs.drift = q12(rng.uniform(-0.04, 0.04))
+    for symbol in range(2, 6):
+        state_reads(scn, symbol, range(16))
+    return scn
+
+
+def search_edges():
+    scn = base("search_edges", 104, 7)
+    offsets = [-8.0, -9.0, -12.0, -20.0, 9.0, 12.0, 20.0, 7.4,
+               -7.6, 8.0, -8.5, 15.0, -15.0, 7.9, 0.0, -3.3]
+    for cs, offset in zip(scn.stream.carriers, offsets):
+        cs.tau0 = q12(offset)
+    for symbol in range(2, 7):
+        state_reads(scn, symbol, range(16))
+    return scn
+
+
+def realign_edges():
+    scn = base("realign_edges", 105, 7)
+    plan = {0: (220, 226.3), 1: (220, 232.0), 2: (-220, -227.2), 3: (-220, -235.0),
+            4: (200, 203.6), 5: (-200, -197.5), 6: (224, 224.0), 7: (-224, -226.0),
+            8: (221, 229.5), 9: (-221, -229.5)}
+    for q, (start, offset) in plan.items():
+        scn.stream.carriers[q].tau0 = q12(offset)
+        scn.add(sc.SETUP, sc.WRITE, params.carrier_register(params.TIMING_INT, q), start & 0x3FF)
+    for q in range(10, 16):
+        scn.stream.carriers[q].tau0 = q12(0.5 * (q - 12))
+    for symbol in range(2, 7):
+        state_reads(scn, symbol, range(10))
+        status_reads(scn, symbol, registers=(params.LIMIT_STATUS,))
+    # Clear two limit bits while their carriers stay clamped, and move one carrier back
+    scn.add(scn.at(3, 2600), sc.WRITE, params.LIMIT_STATUS, 0x0003)
+    scn.add(scn.at(3, 2700), sc.READ, params.LIMIT_STATUS)
+    scn.add(scn.at(4, 2600), sc.WRITE, params.carrier_register(params.TIMING_INT, 6), 0)
+    scn.add(scn.at(4, 2700), sc.WRITE, params.LIMIT_STATUS, 0xFFFF)
+    scn.add(scn.at(4, 2800), sc.READ, params.LIMIT_STATUS)
+    state_reads(scn, 4, (6,), phase=2900)
+    return scn
+
+
+def zero_flat():
+    scn = base("zero_flat", 106, 7)
+    carriers = scn.stream.carriers
+    for q in range(0, 4):
+        carriers[q].mode = st.MODE_ZERO
+    for q in range(4, 8):
+        carriers[q].mode = st.MODE_DC
+        carriers[q].dc = (1000, -1000, 12000, -700)[q - 4]
+    for q in range(8, 12):
+        carriers[q].mode = st.MODE_DC
+        carriers[q].dc = 1000
+        carriers[q].bump_position = 282 + (q - 8)
+        carriers[q].bump_delta = 1
+    carriers[12].amp_shift = 6
+    carriers[12].tau0 = q12(1.5)
+    # Full-scale square wave read at half a sample: the resampler output saturates
+    carriers[13].mode = st.MODE_SQUARE
+    carriers[13].dc = 30000
+    scn.add(sc.SETUP, sc.WRITE, params.carrier_register(params.TIMING_FRAC, 13), 0x800000)
+    carriers[14].tau0 = q12(-2.2)
+    carriers[15].tau0 = q12(3.1)
+    for symbol in range(2, 7):
+        state_reads(scn, symbol, range(16))
+    # Zero input steps the timing like any flat metric until the threshold holds it
+    scn.add(scn.at(4, 3100), sc.WRITE, params.ENERGY_THRESHOLD, 100000)
+    scn.add(scn.at(4, 3200), sc.READ, params.ENERGY_THRESHOLD)
+    status_reads(scn, 6)
+    return scn
+
+
+def settle():
+    scn = base("settle", 107, 7, kp=0xC000, ki=0)
+    offsets = [0.3, 0.3, -0.3, 1.3, 2.7, -1.7, 0.3, 0.3,
+               0.3, 0.55, -0.45, 0.3, 3.3, -2.3, 0.3, 0.3]
+    for cs, offset in zip(scn.stream.carriers, offsets):
+        cs.repeat = True
+        cs.tau0 = q12(offset)
+    for symbol in range(2, 7):
+        state_reads(scn, symbol, range(16))
+    return scn
+
+
+def config_change():
+    scn = base("config_change", 108, 8, enable=0x7DFF, gap=40)
+    carriers = scn.stream.carriers
+    rng = random.Random(14)
+    for cs in carriers:
+        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+        cs.drift = q12(rng.uniform(-0.03, 0.03))
+    carriers[5].missing_mask = 1 << 3
+    carriers[12].extra_symbol = 2
+    carriers[12].extra_index = 1500
+
+    scn.add(scn.at(1, 600), sc.PROCEDURE, extra=sc.PROC_REGISTERS, slack=600)
+    scn.add(scn.at(1, 3100), sc.WRITE, params.CONTROL, 0xFFFF7FFF, slack=700)
+    scn.add(scn.at(1, 3200), sc.READ, params.CONTROL, slack=700)
+    status_reads(scn, 1, phase=3300)
+
+    scn.add(scn.at(2, 1500), sc.WRITE, params.CONTROL, 0x7FF3)
+    scn.add(scn.at(2, 1600), sc.READ, params.LANE_STATUS)
+    scn.add(scn.at(2, 2500), sc.ALTERNATION, extra=1, data=0)
+    scn.add(scn.at(2, 2600), sc.ALTERNATION, extra=6, data=1)
+    scn.add(scn.at(2, 2800), sc.PROCEDURE, extra=sc.PROC_ERRORS, slack=600)
+    scn.add(scn.at(3, 2500), sc.WRITE, params.CONTROL, 0x7FFF)
+    scn.add(scn.at(3, 2600), sc.READ, params.LANE_STATUS)
+
+    # Gains and threshold between updates
+    scn.add(scn.at(3, 1200), sc.WRITE, params.KP, 0x4000)
+    scn.add(scn.at(3, 1250), sc.WRITE, params.KI, 0x0800)
+    scn.add(scn.at(3, 1300), sc.WRITE, params.ENERGY_THRESHOLD, 5)
+    scn.add(scn.at(3, 1350), sc.READ, params.KP)
+    scn.add(scn.at(3, 1400), sc.READ, params.KI)
+
+    # RHO changes while the lags of symbol 4 close
+    scn.add(scn.at(5, -150), sc.WRITE, params.RHO, 0x9000, slack=40)
+    # Every permitted record is checked on eight carriers; all timings are set
+    # again before the next latch and the rest of the state after it
+    state_reads(scn, 5, range(4))
+    for q in range(15):
+        scn.add(scn.at(5, 1250), sc.WRITE, params.carrier_register(params.TIMING_INT, q), 0, slack=200)
+    for q in range(15):
+        scn.add(scn.at(5, 2300), sc.WRITE, params.carrier_register(params.TIMING_FRAC, q), 0x400000)
+        scn.add(scn.at(5, 2300), sc.WRITE, params.carrier_register(params.OFFSET, q), 0x20000)
+
+    # Carriers 5 and 12 lost their reference: set their state before the next latch
+    for q in (5, 12):
+        resync(scn, 4, q, 1, 0x100000, 0, phase=1600)
+    for symbol in (6, 7):
+        state_reads(scn, symbol, range(15))
+        status_reads(scn, symbol)
+    return scn
+
+
+def write_collide():
+    scn = base("write_collide", 109, 7)
+    rng = random.Random(15)
+    for cs in scn.stream.carriers:
+        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+        cs.drift = q12(rng.uniform(-0.03, 0.03))
+    register = params.carrier_register
+    bursts = [(2, 1, params.TIMING_FRAC, 0x123456), (3, 6, params.TIMING_INT, 2),
+              (4, 11, params.OFFSET, 0x00031000), (5, 15, params.TIMING_FRAC, 0xFEDCBA)]
+    for symbol, q, base_address, value in bursts:
+        start = scn.at(symbol, -60)
+        scn.add(start, sc.BURST, register(base_address, q), value, extra=scn.at(symbol, 340), slack=40)
+        state_reads(scn, symbol, (q,), phase=600)
+        resync(scn, symbol, q, 1, 0x200000, 0x8000, phase=800)
+    for symbol in range(2, 7):
+        state_reads(scn, symbol, [q for q in range(16) if q not in (1, 6, 11, 15)], phase=1000)
+    return scn
+
+
+def reset_datapath():
+    scn = base("reset_datapath", 110, 6, gap=20)
+    rng = random.Random(16)
+    for cs in scn.stream.carriers:
+        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+    # Plain reset in mid-traffic, then one in each cycle of a datapath transfer
+    scn.add(scn.at(1, 800), sc.RESET_CORE, data=sc.PLAIN, extra=sc.NO_LANE, slack=400)
+    for cycle in range(14):
+        scn.add(scn.at(1, 1300 + 260 * cycle), sc.RESET_CORE, data=cycle,
+                extra=2 if cycle == 13 else sc.NO_LANE, slack=400)
+    scn.add(scn.at(2, 1500), sc.WRITE, params.CONTROL, ALL)
+    scn.add(scn.at(2, 1550), sc.WRITE, params.RHO, 0xF000)
+    status_reads(scn, 2, phase=1600)
+    for symbol in (4, 5):
+        state_reads(scn, symbol, range(16))
+        status_reads(scn, symbol, phase=3000)
+    return scn
+
+
+def reset_ahb():
+    scn = base("reset_ahb", 111, 5, threshold=3)
+    rng = random.Random(17)
+    for cs in scn.stream.carriers:
+        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+        cs.drift = q12(rng.uniform(-0.03, 0.03))
+    scn.add(scn.at(2, 700), sc.RESET_AHB, data=sc.PLAIN, slack=400)
+    for cycle in range(14):
+        scn.add(scn.at(2, 1000 + 300 * cycle), sc.RESET_AHB, data=cycle, slack=400)
+    scn.add(scn.at(3, 1000), sc.READ, params.ENERGY_THRESHOLD, slack=1000)
+    scn.add(scn.at(3, 1050), sc.READ, params.RHO, slack=1000)
+    for symbol in (3, 4):
+        state_reads(scn, symbol, range(16), phase=1100)
+        status_reads(scn, symbol, phase=3000)
+    return scn
+
+
+def reset_min():
+    scn = base("reset_min", 112, 6, gap=10)
+    rng = random.Random(18)
+    for cs in scn.stream.carriers:
+        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+    for cycle in range(14):
+        scn.add(scn.at(1, 600 + 260 * cycle), sc.RESET_BOTH, data=cycle, extra=sc.NO_LANE, slack=400)
+    scn.add(scn.at(2, 300), sc.RESET_BOTH, data=sc.PLAIN, extra=sc.NO_LANE, slack=400)
+    scn.add(scn.at(2, 800), sc.RESET_BOTH, data=sc.TEST_MODE, extra=5, slack=400)
+    scn.add(scn.at(2, 1500), sc.WRITE, params.CONTROL, ALL)
+    scn.add(scn.at(2, 1550), sc.WRITE, params.RHO, 0xF000)
+    status_reads(scn, 2, phase=1600)
+    for symbol in (4, 5):
+        state_reads(scn, symbol, range(16))
+        status_reads(scn, symbol, phase=3000)
+    return scn
+
+
+SCENARIOS = [workload, boundary16, extended_prefix, search_edges, realign_edges, zero_flat,
+             settle, config_change, write_collide, reset_datapath, reset_ahb, reset_min]
+
+
+# Output
+def words(scn, model):
+    header = [0] * HEADER_WORDS
+    carriers = []
+    for cs in scn.stream.carriers:
+        carriers += [cs.mode, cs.tone_count, cs.amp_shift, int(cs.repeat), cs.tau0, cs.drift, cs.dc,
+                     cs.bump_position, cs.bump_delta, cs.missing_mask, cs.extra_symbol, cs.extra_index]
+    actions, alternatives = [], []
+    for action in scn.actions:
+        index = len(alternatives) // 4
+        for alternative in action.alternatives:
+            alternatives += list(alternative)
+        actions += [action.time, action.kind, action.address, action.data, action.extra, action.slack,
+                    action.expected, action.mask, len(action.alternatives), index, *action.masks, 0, 0]
+    windows = []
+    for window in model.window_list():
+        flags = window.cp | (window.extended << 16) | (int(window.required) << 17) | (int(window.check) << 18)
+        windows += [window.carrier, window.sop, flags, window.timing, window.phase, window.step, 0, 0]
+    carrier_offset = HEADER_WORDS
+    action_offset = carrier_offset + len(carriers)
+    window_offset = action_offset + len(actions)
+    alternative_offset = window_offset + len(windows)
+    header[:15] = [MAGIC, params.SEARCH_LAGS, scn.stream.seed, scn.stream.pre, scn.stream.stream_length(),
+                   scn.gap_permille, scn.stream.ecp_mask, scn.stream.symbol_count(),
+                   len(scn.actions), action_offset, len(windows) // WINDOW_WORDS, window_offset,
+                   alternative_offset, carrier_offset, scn.stream.symbols]
+    return header + carriers + actions + windows + alternatives
+
+
+def check_settling(scn):
+    """The loop state of every carrier approaches its final value from one side."""
+    for q in range(params.CARRIERS):
+        reads = [a for a in scn.actions if a.kind == sc.STATE and a.extra == q]
+        taus = [(params.signed(a.alternatives[0][0], 10) << 24) + a.alternatives[0][1] for a in reads]
+        final = taus[-1]
+        distances = [tau - final for tau in taus]
+        if any(d * distances[0] < 0 for d in distances):
+            raise SystemExit("settle: carrier %d crosses its final value: %s" % (q, distances))
+        if any(abs(b) > abs(a) for a, b in zip(distances, distances[1:])):
+            raise SystemExit("settle: carrier %d moves away from its final value" % q)
+
+
+# Rough bus time of each action in carrier samples, from 36 samples per datapath access
+DURATION = {sc.WRITE: 40, sc.READ: 40, sc.STATE: 150, sc.ALTERNATION: 2, sc.RESET_CORE: 300,
+            sc.RESET_AHB: 300, sc.RESET_BOTH: 300, sc.PROCEDURE: 2500}
+
+
+def allow_queueing(scn):
+    """Widen each action's slack by the time that the actions queued before it take."""
+    busy_until = 0
+    for action in scn.actions:
+        if action.time < 0:
+            continue
+        start = max(action.time, busy_until)
+        action.slack = max(action.slack, start - action.time + 200)
+        duration = action.extra - start if action.kind == sc.BURST else DURATION[action.kind]
+        busy_until = start + duration
+
+
+def write_case(scn, directory):
+    scn.actions.sort(key=lambda a: a.time)
+    allow_queueing(scn)
+    model = Model(scn).run()
+    if scn.name == "settle":
+        check_settling(scn)
+    data = words(scn, model)
+    path = directory / (scn.name + ".hex")
+    with open(path, "w") as handle:
+        handle.write("// generated by tests/cases/generate.py, scenario %s, SEARCH_LAGS %d\n"
+                     % (scn.name, params.SEARCH_LAGS))
+        for word in data:
+            handle.write("%08x\n" % (word & params.MASK32))
+    return path, model
+
+
+def write_sine(directory):
+    path = directory / "sine_table.hex"
+    with open(path, "w") as handle:
+        handle.write("// generated by tests/cases/generate.py, 4096-entry sine table, 16-bit signed\n")
+        for value in st.sine_table():
+            handle.write("%04x\n" % (value & 0xFFFF))
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=HERE)
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    write_sine(arguments.out)
+    for make in SCENARIOS:
+        if arguments.names and make.__name__ not in arguments.names:
+            continue
+        scn = make()
+        path, model = write_case(scn, arguments.out)
+        required = sum(w.required for w in model.windows)
+        checked = sum(w.check for w in model.windows)
+        print("%-16s seed %08x  %6d samples  %3d actions  %3d windows (%d required, %d checked)"
+              % (scn.name, scn.stream.seed, scn.stream.stream_length(), len(scn.actions),
+                 len(model.windows), required, checked))
+
+
+if __name__ == "__main__":
+    main()
