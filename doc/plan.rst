@@ -28,6 +28,15 @@ its prefix sample. The product is the same for every lag, so one complex
 multiplier and four squarers serve all lags of a lane, and each lag only owns
 its three accumulators.
 
+Each carrier keeps one running sum of the products over its tail, and lag k
+is the difference of that sum at pairs k + 287 and k - 1. The start values of
+the lags are taken at pairs 0 to L-1 and needed again in the same order at
+pairs 287 to 286 + L, so they wait in a clock-gated shift chain. This gives
+each lag's window sum exactly, with one adder per sum instead of one per lag.
+The energy term is formed as the squared magnitude of the difference of the
+two samples plus twice the real product, which equals the sum of both
+energies and needs two squarers instead of four.
+
 When the last lag closes, the peak picker computes the metrics one lag per
 cycle and sends the peak and its neighbours to the tracking loop. The loop
 interpolates the fractional peak, runs a proportional-integral update for that
@@ -86,11 +95,40 @@ Timing search sizes
 ~~~~~~~~~~~~~~~~~~~
 
 ``SEARCH_LAGS`` (L) sets the size of the lane. A capture holds 288 + L - 1
-samples, which is 152 words at 16 lags and 160 at 32, so the 256-word capture
-bank holds one capture and the start of the next at every accepted L. Each lag
-has correlation and energy accumulators of 42 bits for each carrier, because a
-product of two 16-bit samples needs 32 bits and a sum of 288 of them adds 9.
-At 16 lags that is 16 x 2 x 3 x 42 = 4,032 flops, most of the lane's 6,000.
+samples, which is 148 words at 8 lags and 160 at 32, so the 256-word capture
+bank holds one capture and the start of the next at every accepted L. A lag's
+window sums need 41 bits, because a product of two 16-bit samples needs 32
+bits and a sum of 288 of them adds 9. Each lag keeps three start values per
+carrier in the shift chain.
+
+The plan counts cells at the first synthesis and then sets L, within 8 to 32,
+to bring the lane nearest its estimate of 27,000 cells. Most of the lane does
+not depend on L, because the multipliers alone (the complex product, the
+squarers, six Horner products and the metric weight) come to about 20,000
+cells. The first count, with the same Yosys and ABC mapping at each L on the
+LVT SS libraries, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SEARCH_LAGS
+     - Cells
+     - Flops
+   * - 8
+     - 45,871
+     - 7,923
+   * - 16
+     - 47,782
+     - 9,702
+   * - 32
+     - 51,164
+     - 13,353
+
+So L is 8, set once in ``aligner_pkg``. The search then covers offsets -4 to
++3 around the tracked start, and an edge peak steps the timing by 4 samples.
+The lane is still far above the estimate of 27,000 cells (the flow's own
+synthesis, with its speed mapping, gives more, see Sizes), and the outline is
+derived from the synthesized area below rather than from the estimate.
 
 Realignment window
 ~~~~~~~~~~~~~~~~~~

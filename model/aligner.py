@@ -283,6 +283,9 @@ class Model:
             carrier = self.carriers[q]
             carrier.states = _unique([loop.write(s, offset, data) for s in carrier.states])
             carrier.unknown.discard(FIELD_OF_OFFSET[offset])
+            if offset == 0 and abs(params.signed(data, 10)) > params.T_LIMIT:
+                # A clamped write sets mu and the limit bit whatever the state was
+                carrier.unknown -= {"phase", "limit"}
             return
         if address == params.CONTROL:
             changed = (self.registers[params.CONTROL] ^ data) & 0xFFFF

@@ -33,8 +33,8 @@ class CarrierState:
         return (self.timing & 0x3FF, self.phase, self.nu & params.MASK32, self.last_peak)
 
 
-def wrap32(value):
-    return params.signed(value, 32)
+def clamp_offset(nu):
+    return max(-params.OFFSET_LIMIT, min(params.OFFSET_LIMIT, nu))
 
 
 def interpolate(record):
@@ -75,7 +75,7 @@ def update(state, record, kp, ki, threshold, lags=params.SEARCH_LAGS):
         measured = ((record.timing + record.peak - lags // 2) << 24) + (delta << 12)
         error = measured - state.tau
         tau = state.tau + state.nu + ((kp * error) >> 16)
-        nu = wrap32(state.nu + ((ki * error) >> 16))
+        nu = clamp_offset(state.nu + ((ki * error) >> 16))
         new = clamp(replace(state, nu=nu, count=state.count + 1), tau)
     return replace(new, last_peak=flags | ((new.count & 0xFFFF) << 16), kind=kind)
 
@@ -83,10 +83,9 @@ def update(state, record, kp, ki, threshold, lags=params.SEARCH_LAGS):
 def write(state, address_offset, value):
     """Write of TIMING_INT, TIMING_FRAC or OFFSET (offset 0, 4 or 8 in the carrier block)."""
     if address_offset == 0:
-        timing = params.signed(value, 10)
-        return replace(state, tau=(timing << 24) | state.phase)
+        return clamp(state, (params.signed(value, 10) << 24) | state.phase)
     if address_offset == 4:
         return replace(state, tau=(state.timing << 24) | (value & params.MASK24))
     if address_offset == 8:
-        return replace(state, nu=params.signed(value, 32))
+        return replace(state, nu=clamp_offset(params.signed(value, 32)))
     raise ValueError(address_offset)

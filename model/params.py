@@ -1,10 +1,8 @@
 """Sizes, indices and register map of the symbol aligner."""
 
-import os
-
-# Timing search lags. This is the only place the model and the case
-# generator take it from; the environment override serves trial sizes.
-SEARCH_LAGS = int(os.environ.get("SYMBOL_ALIGNER_LAGS", "16"))
+# Timing search lags, the value of aligner_pkg. The model, the case generator
+# and the testbench constant must all change with it.
+SEARCH_LAGS = 8
 
 LANES = 8
 CARRIERS = 16
@@ -18,6 +16,7 @@ LATCH_INDEX = 2048
 LOAD_INDEX = 144
 DELAY = 256
 T_LIMIT = 224
+OFFSET_LIMIT = 1 << 24
 STEP_FACTOR = 15308
 RECORD_SHIFT = 10
 

@@ -21,9 +21,11 @@ PROC_REGISTERS = 1
 PROC_ERRORS = 2
 
 # Reset actions: data is the bus cycle of a datapath transfer at which the
-# reset asserts, PLAIN a reset with no transfer, TEST_MODE a scan shift
-# episode ended by both resets; extra is a lane that sends a repeated carrier
-# just after the reset, or NO_LANE.
+# reset asserts, EARLY plus the cycles by which it comes before the transfer,
+# PLAIN a reset with no transfer, TEST_MODE a scan shift episode ended by both
+# resets; extra is a lane that sends a repeated carrier just after the reset,
+# or NO_LANE.
+EARLY = 0x40
 PLAIN = 0xFF
 TEST_MODE = 0xFE
 NO_LANE = 0xFF

@@ -23,6 +23,7 @@ package aligner_tb_pkg;
   localparam int ACT_PROCEDURE = 9;
   localparam int PROC_REGISTERS = 1;
   localparam int PROC_ERRORS = 2;
+  localparam int RESET_EARLY = 64;
   localparam int RESET_PLAIN = 255;
   localparam int RESET_TEST_MODE = 254;
   localparam int NO_LANE = 255;
@@ -32,6 +33,9 @@ package aligner_tb_pkg;
   localparam int MODE_ZERO = 1;
   localparam int MODE_DC = 2;
   localparam int MODE_SQUARE = 3;
+
+  // Search lags of aligner_pkg, which the case files must have been made for
+  localparam int SEARCH_LAGS = 8;
 
   // Symbol structure
   localparam int BODY = 4096;
@@ -44,6 +48,10 @@ package aligner_tb_pkg;
   // FFT window start, in carrier samples after DELAY + cp from its rx_sop
   localparam int START_EARLY = 16;
   localparam int START_LATE = 128;
+
+  // Loop limits
+  localparam int T_LIMIT = 224;
+  localparam longint OFFSET_LIMIT = 64'd1 << 24;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -100,6 +108,23 @@ package aligner_tb_pkg;
 
   function automatic longint sign_extend(logic [31:0] value);
     return longint'(signed'(value));
+  endfunction
+
+  // Register values after a TIMING_INT or OFFSET write
+  function automatic logic [31:0] timing_written(logic [31:0] value);
+    longint timing;
+    timing = longint'(signed'(value[9:0]));
+    if (timing > T_LIMIT) timing = T_LIMIT;
+    if (timing < -T_LIMIT) timing = -T_LIMIT;
+    return {22'd0, 10'(timing)};
+  endfunction
+
+  function automatic logic [31:0] offset_written(logic [31:0] value);
+    longint offset;
+    offset = sign_extend(value);
+    if (offset > OFFSET_LIMIT) offset = OFFSET_LIMIT;
+    if (offset < -OFFSET_LIMIT) offset = -OFFSET_LIMIT;
+    return 32'(offset);
   endfunction
 
 endpackage

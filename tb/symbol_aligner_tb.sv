@@ -7,7 +7,7 @@ module symbol_aligner_tb;
 
   // Design ports
   logic clk_core = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [7:0] rx_valid = '0;
   logic [7:0] rx_carrier = '0;
   logic [7:0] rx_sop = '0;
@@ -200,6 +200,8 @@ module symbol_aligner_tb;
       finish_run();
     end
     lags = int'(word(1));
+    if (lags != SEARCH_LAGS)
+      fail($sformatf("case file made for %0d search lags, the design has %0d", lags, SEARCH_LAGS));
     stream_seed = word(2);
     pre = longint'(word(3));
     stream_length = longint'(word(4));
@@ -280,7 +282,7 @@ module symbol_aligner_tb;
   logic [31:0] gap_state = 32'h1;
   bit next_carrier [8];
   bit last_carrier [8];
-  bit inject_pending [8];
+  int inject_stage [8];
   bit inject_sop [8];
   longint figure_start_cycle [8];
   longint figure_end_cycle [8];
@@ -296,7 +298,7 @@ module symbol_aligner_tb;
     for (int l = 0; l < 8; l++) begin
       next_carrier[l] = 1'b0;
       last_carrier[l] = 1'b1;
-      inject_pending[l] = 1'b0;
+      inject_stage[l] = 0;
       inject_sop[l] = 1'b0;
       figure_start_cycle[l] = -1;
       figure_end_cycle[l] = -1;
@@ -383,15 +385,16 @@ module symbol_aligner_tb;
       rx_ecp[l] = 1'($urandom);
       rx_data[32 * l +: 32] = $urandom;
       if (!streaming) continue;
-      if (inject_pending[l]) begin
+      if (inject_stage[l] == 1) begin
         // Repeated carrier: dropped by the lane, so the carrier streams go on unchanged
         rx_valid[l] = 1'b1;
         rx_carrier[l] = last_carrier[l];
         rx_sop[l] = inject_sop[l];
-        inject_pending[l] = 1'b0;
+        inject_stage[l] = 0;
         continue;
       end
-      if (!present) continue;
+      // At stage 2 the sample ahead of the repeated one is presented whatever the gaps
+      if (!present && inject_stage[l] == 0) continue;
       c = int'(next_carrier[l]);
       q = 2 * l + c;
       if (sample_index[q] >= stream_length) continue;
@@ -406,6 +409,7 @@ module symbol_aligner_tb;
       if (c == 0 && sample_index[q] == pre) figure_start_cycle[l] = core_cycle;
       if (c == 1 && sample_index[q] == start_of(symbols) - 1) figure_end_cycle[l] = core_cycle;
       sample_index[q]++;
+      if (inject_stage[l] == 2) inject_stage[l] = 1;
       last_carrier[l] = 1'(c);
       next_carrier[l] = ~next_carrier[l];
     end
@@ -487,23 +491,20 @@ module symbol_aligner_tb;
     next_window[q] = e;
   endfunction
 
-  longint reset_fall_cycle = 0;
+  // Edges counted from the rst_n fall, which may share a time step with an edge
+  realtime reset_fall_time = 0.0;
+  int reset_edges = 0;
   bit reset_reported = 1'b0;
 
   always @(posedge clk_core) begin
+    bit draining, held;
+    if (!rst_n && $realtime > reset_fall_time && reset_edges < 4) reset_edges++;
     if (!rst_n) quiet_cycles <= 10;
     else if (quiet_cycles > 0) quiet_cycles <= quiet_cycles - 1;
-    if (rst_n) reset_reported <= 1'b0;
-    if (monitors_on && (!rst_n || quiet_cycles > 0)) begin
-      if (fft_valid != 0 && !reset_reported) begin
-        fail($sformatf("fft_valid %02h at the clk_core edge %0d after rst_n fell (rst_n %0d)", fft_valid,
-                       core_cycle - reset_fall_cycle, rst_n));
-        reset_reported <= 1'b1;
-      end
-      if (fft_valid != 0 && reset_reported)
-        $display("[%0t] note: fft_valid %02h at the clk_core edge %0d after rst_n fell", $time, fft_valid,
-                 core_cycle - reset_fall_cycle);
-    end else if (monitors_on) begin
+    // The lanes see the reset three edges late, so windows may go on until then
+    draining = !rst_n && reset_edges < 4;
+    held = (!rst_n && !draining) || (rst_n && quiet_cycles > 0);
+    if (monitors_on) begin
       for (int l = 0; l < 8; l++) begin
         logic [31:0] data, expected;
         int q, e;
@@ -511,6 +512,14 @@ module symbol_aligner_tb;
         if (!fft_valid[l]) begin
           if (data != 0 || fft_sop[l] || fft_ecp[l])
             fail($sformatf("lane %0d idle with data %08h sop %0d ecp %0d", l, data, fft_sop[l], fft_ecp[l]));
+          continue;
+        end
+        if (draining) continue;
+        if (held) begin
+          if (!reset_reported)
+            fail($sformatf("fft_valid %02h at the clk_core edge %0d after rst_n fell (rst_n %0d)", fft_valid,
+                           reset_edges, rst_n));
+          reset_reported = 1'b1;
           continue;
         end
         q = 2 * l + int'(fft_carrier[l]);
@@ -575,11 +584,17 @@ module symbol_aligner_tb;
     ahb_haddr = address;
     ahb_hwrite = write;
     ahb_hsize = size;
+    waits = 0;
     do begin
       #(AHB_SAMPLE);
       ready = ahb_hready;
       bus_reset = !ahb_hresetn;
       ahb_cycle();
+      if (!ready) waits++;
+      if (waits > 200) begin
+        fail($sformatf("bus transfer to %03h not taken after 200 cycles", address));
+        break;
+      end
     end while (!ready && !bus_reset);
     ahb_idle();
     ahb_hwdata = write ? write_data : $urandom;
@@ -647,6 +662,7 @@ module symbol_aligner_tb;
   bit data_phase = 1'b0;
   bit error_first = 1'b0;
   int data_phase_cycles = 0;
+  int release_samples = 2;
 
   always @(posedge clk_ahb) begin
     #(AHB_DRIVE + AHB_SAMPLE);
@@ -655,6 +671,13 @@ module symbol_aligner_tb;
         fail($sformatf("bus reset: hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
       data_phase = 1'b0;
       error_first = 1'b0;
+      release_samples = 0;
+    end else if (release_samples < 2) begin
+      // Two clk_ahb edges of the slave's reset synchronizer, with the bus held off
+      if (ahb_monitor_on && (ahb_hreadyout || ahb_hresp))
+        fail($sformatf("bus reset release, cycle %0d: hreadyout %0d hresp %0d", release_samples + 1,
+                       ahb_hreadyout, ahb_hresp));
+      release_samples++;
     end else if (ahb_monitor_on) begin
       if (data_phase) begin
         data_phase_cycles++;
@@ -756,7 +779,7 @@ module symbol_aligner_tb;
       end
       ACT_ALTERNATION: begin
         inject_sop[extra] = data[0];
-        inject_pending[extra] = 1'b1;
+        inject_stage[extra] = 1;
       end
       ACT_RESET_CORE: reset_datapath_in_traffic(int'(data), int'(extra));
       ACT_RESET_AHB: reset_bus_in_traffic(int'(data));
@@ -771,33 +794,40 @@ module symbol_aligner_tb;
   endtask
 
   // Resets
-  task automatic pulse_datapath_reset(int cycles, output realtime fall, output realtime rise);
+  task automatic assert_datapath_reset();
+    reset_fall_time = $realtime;
+    reset_edges = 0;
+    reset_reported = 1'b0;
     rst_n = 1'b0;
-    fall = $realtime;
-    reset_fall_cycle = core_cycle;
     cut_windows();
+  endtask
+
+  task automatic pulse_datapath_reset(int cycles, output realtime fall, output realtime rise);
+    assert_datapath_reset();
+    fall = $realtime;
     repeat (cycles) @(posedge clk_core);
     @(negedge clk_core);
     rst_n = 1'b1;
     rise = $realtime;
   endtask
 
-  task automatic inject_after_reset(int lane);
+  // A repeated carrier right after the datapath reset. The sample ahead of it is
+  // presented 10 clk_core cycles after rst_n rises, so the lane must take both and
+  // flag the second.
+  int reset_inject_lane = NO_LANE;
+
+  always @(posedge rst_n) begin
+    int lane;
+    lane = reset_inject_lane;
+    reset_inject_lane = NO_LANE;
     if (lane < 8) begin
-      wait_core_cycles(12);
+      repeat (10) @(posedge clk_core);
       inject_sop[lane] = 1'b0;
-      inject_pending[lane] = 1'b1;
+      inject_stage[lane] = 2;
     end
-  endtask
+  end
 
-  task automatic after_datapath_reset(realtime rise, int lane);
-    fork
-      inject_after_reset(lane);
-      check_after_datapath_reset(rise);
-    join
-  endtask
-
-  task automatic check_after_datapath_reset(realtime rise);
+  task automatic check_after_datapath_reset(realtime rise, int lane);
     logic [31:0] value;
     int status;
     // First cycle after the reset: served or ERROR, never a wrong value
@@ -811,13 +841,14 @@ module symbol_aligner_tb;
     check_read(REG_KP, 32'h2000);
     check_read(REG_CONTROL, 32'h0);
     check_read(REG_RHO, 32'h8000);
-    check_read(REG_LANE_STATUS, 32'h0, 32'h0000_FFFF);
+    check_read(REG_LANE_STATUS, lane < 8 ? 32'h1 << (16 + lane) : 32'h0);
   endtask
 
   task automatic reset_datapath_in_traffic(int cycle, int lane);
     realtime fall, rise, finished;
     logic [31:0] value;
     int status;
+    reset_inject_lane = lane;
     if (cycle == RESET_PLAIN) begin
       // A long reset, so that the bus sees it
       fork
@@ -831,6 +862,23 @@ module symbol_aligner_tb;
         end
       join
       ahb_cycle();
+    end else if (cycle >= RESET_EARLY) begin
+      // The transfer starts while the reset crosses into the bus clock
+      fork
+        pulse_datapath_reset(32, fall, rise);
+        begin
+          wait_ahb_cycles(cycle - RESET_EARLY);
+          ahb_access(REG_KP, 1'b1, 3'd2, 32'h0000_3000, value, status);
+          finished = $realtime;
+        end
+      join
+      if (status != STATUS_OKAY && status != STATUS_ERROR)
+        fail($sformatf("access %0d cycles after the datapath reset ended with status %0d", cycle - RESET_EARLY,
+                       status));
+      if (finished > fall + (cycle - RESET_EARLY + 9) * 4.0)
+        fail($sformatf("access after the datapath reset (%0d cycles) ended %0.1f ns after it", cycle - RESET_EARLY,
+                       finished - fall));
+      ahb_cycle();
     end else begin
       fork
         begin
@@ -838,8 +886,9 @@ module symbol_aligner_tb;
           finished = $realtime;
         end
         begin
+          // Lengths of 32 to 35 cycles release the reset at every divider phase
           wait_ahb_cycles(cycle);
-          pulse_datapath_reset(32, fall, rise);
+          pulse_datapath_reset(32 + cycle % 4, fall, rise);
         end
       join
       if (status != STATUS_OKAY && status != STATUS_ERROR)
@@ -849,7 +898,7 @@ module symbol_aligner_tb;
                        finished - fall));
       ahb_cycle();
     end
-    after_datapath_reset(rise, lane);
+    check_after_datapath_reset(rise, lane);
   endtask
 
   task automatic reset_bus_in_traffic(int cycle);
@@ -875,15 +924,16 @@ module symbol_aligner_tb;
         end
       join
     end
-    // First cycle after the bus reset
+    // A transfer in the first cycle after the bus reset waits for the slave and is then served
     if (cycle == RESET_PLAIN || cycle[0]) begin
       check_read(REG_ID, ID_VALUE);
+    end else if (cycle[1]) begin
+      bus_write(REG_ENERGY_THRESHOLD, original);
+      changed = original;
     end else begin
-      ahb_access(REG_ENERGY_THRESHOLD, 1'b0, 3'd2, '0, value, status);
-      if (status == STATUS_OKAY && value != original && value != changed)
-        fail($sformatf("ENERGY_THRESHOLD after a bus reset: %08h", value));
-      if (status != STATUS_OKAY && status != STATUS_ERROR)
-        fail($sformatf("first access after the bus reset ended with status %0d", status));
+      bus_read(REG_ENERGY_THRESHOLD, value);
+      if (value != original && value != changed)
+        fail($sformatf("ENERGY_THRESHOLD read in the first cycle after a bus reset: %08h", value));
     end
     wait_ahb_cycles(6);
     bus_read(REG_ENERGY_THRESHOLD, value);
@@ -902,6 +952,7 @@ module symbol_aligner_tb;
     realtime fall, rise, finished;
     logic [31:0] value;
     int status;
+    reset_inject_lane = lane;
     if (cycle == RESET_TEST_MODE) begin
       monitors_on = 1'b0;
       ahb_monitor_on = 1'b0;
@@ -938,7 +989,7 @@ module symbol_aligner_tb;
         begin
           wait_ahb_cycles(cycle);
           fork
-            pulse_datapath_reset(32, fall, rise);
+            pulse_datapath_reset(32 + cycle % 4, fall, rise);
             begin
               ahb_hresetn = 1'b0;
               wait_ahb_cycles(8);
@@ -954,7 +1005,7 @@ module symbol_aligner_tb;
     monitors_on = 1'b1;
     ahb_monitor_on = 1'b1;
     ahb_cycle();
-    after_datapath_reset(rise, lane);
+    check_after_datapath_reset(rise, lane);
   endtask
 
   // Register procedures; both leave every register as they found it
@@ -992,12 +1043,52 @@ module symbol_aligner_tb;
       read_only_test(REG_LAST_PEAK + 12'(16 * q));
     bus_read(REG_CONTROL, control);
     if (!control[15]) begin
-      // The timing stays within plus or minus 224, so only such values are written
-      pattern_test(REG_TIMING_INT + 12'(16 * 15), 32'h0000_03FF,
-                   '{32'hFFFF_FFFF, 32'hFFFF_FC00, 32'h0000_00E0, 32'hA5A5_A720});
       pattern_test(REG_TIMING_FRAC + 12'(16 * 15), 32'h00FF_FFFF);
-      pattern_test(REG_OFFSET + 12'(16 * 15), 32'hFFFF_FFFF);
+      carrier_limit_test(15);
     end
+  endtask
+
+  // Timing and offset writes at and beyond their limits, on a disabled carrier
+  task automatic carrier_limit_test(int q);
+    logic [11:0] timing_address, phase_address, offset_address;
+    logic [31:0] timing, phase, offset, limit, expected;
+    logic [31:0] timings [7] = '{32'hFFFF_FFFF, 32'hFFFF_FC00, 32'h0000_00E0, 32'hA5A5_A720,
+                                 32'h0000_00E1, 32'hFFFF_FF1F, 32'h0000_01FF};
+    logic [31:0] offsets [6] = '{32'hFFFF_FFFF, 32'h0100_0000, 32'hFEFF_FFFF, 32'hA5A5_A5A5,
+                                 32'h5A5A_5A5A, 32'hFF00_0000};
+    logic [31:0] bit_mask;
+    timing_address = REG_TIMING_INT + 12'(16 * q);
+    phase_address = REG_TIMING_FRAC + 12'(16 * q);
+    offset_address = REG_OFFSET + 12'(16 * q);
+    bit_mask = 32'h1 << q;
+    bus_read(timing_address, timing);
+    bus_read(phase_address, phase);
+    bus_read(offset_address, offset);
+    bus_read(REG_LIMIT_STATUS, limit);
+    bus_write(phase_address, 32'h0012_3456);
+    foreach (timings[i]) begin
+      expected = timing_written(timings[i]);
+      bus_write(timing_address, timings[i]);
+      check_read(timing_address, expected);
+      if (expected[9:0] != timings[i][9:0]) begin
+        // A clamped write leaves mu at zero and sets the limit bit
+        check_read(phase_address, 32'h0);
+        check_read(REG_LIMIT_STATUS, bit_mask, bit_mask);
+        bus_write(REG_LIMIT_STATUS, bit_mask);
+        bus_write(phase_address, 32'h0012_3456);
+      end
+    end
+    check_read(REG_LIMIT_STATUS, 32'h0, bit_mask);
+    foreach (offsets[i]) begin
+      bus_write(offset_address, offsets[i]);
+      check_read(offset_address, offset_written(offsets[i]));
+    end
+    check_read(REG_LIMIT_STATUS, 32'h0, bit_mask);
+    if (limit & bit_mask) bus_write(timing_address, 32'h0000_0200);
+    bus_write(timing_address, timing);
+    bus_write(phase_address, phase);
+    bus_write(offset_address, offset);
+    check_read(REG_LIMIT_STATUS, limit, bit_mask);
   endtask
 
   task automatic error_procedure();
@@ -1073,9 +1164,12 @@ module symbol_aligner_tb;
   // Start of a run
   task automatic initial_reset();
     realtime fall, rise;
-    rst_n = 1'b0;
+    // The clock divider is only cleared when it sees the reset fall, so rst_n
+    // starts high for a few cycles as a four-state simulation needs
     ahb_hresetn = 1'b0;
     ahb_idle();
+    wait_core_cycles(6);
+    assert_datapath_reset();
     if (test_name == "reset_datapath") begin
       // Bus first, then the datapath alone
       wait_ahb_cycles(8);

@@ -6,6 +6,7 @@
 // ERROR instead of waiting.
 module ahb_regs (
   input  logic        bus_clock,
+  input  logic        ahb_hresetn,
   input  logic        bus_reset_n,
   input  logic        datapath_reset,
   input  logic        ahb_hsel,
@@ -64,6 +65,9 @@ module ahb_regs (
   } bus_state_t;
 
   bus_state_t  bus_state;
+  logic        waiting;
+  logic        error_response;
+  logic        bus_hold;
   logic        datapath_reset_seen;
   logic        transfer;
   logic        size_error;
@@ -113,7 +117,11 @@ module ahb_regs (
     end else begin
       case (bus_state)
         BUS_REQUEST: begin
-          bus_state <= datapath_reset_seen ? BUS_ERROR_FIRST : BUS_WAIT;
+          if (datapath_reset_seen) begin
+            bus_state <= BUS_ERROR_FIRST;
+          end else begin
+            bus_state <= BUS_WAIT;
+          end
         end
         BUS_WAIT: begin
           if (datapath_reset_seen) begin
@@ -142,12 +150,22 @@ module ahb_regs (
     end
   end
 
-  assign ahb_hreadyout = !bus_reset_n
-                         || !(bus_state inside {BUS_REQUEST, BUS_WAIT, BUS_ERROR_FIRST});
-  assign ahb_hresp = bus_reset_n && (bus_state inside {BUS_ERROR_FIRST, BUS_ERROR_SECOND});
+  // Bus response
+  assign waiting = (bus_state == BUS_REQUEST) || (bus_state == BUS_WAIT) || (bus_state == BUS_ERROR_FIRST);
+  assign error_response = (bus_state == BUS_ERROR_FIRST) || (bus_state == BUS_ERROR_SECOND);
 
+  // ahb_hreadyout is held low from the cycle in which ahb_hresetn rises until
+  // the synchronized reset is released, so a transfer presented then waits.
+  // No bus clock flop has seen the release in that first cycle, so the reset
+  // port itself is ANDed with a hold term that comes from flops alone. That
+  // port-to-port path is timed as a bus output.
+  assign bus_hold = !bus_reset_n || waiting;
+  assign ahb_hreadyout = !(ahb_hresetn && bus_hold);
+  assign ahb_hresp = bus_reset_n && error_response;
+
+  // Address and data phase registers
   always_ff @(posedge bus_clock) begin
-    if (bus_state inside {BUS_IDLE, BUS_LOCAL, BUS_DONE, BUS_ERROR_SECOND}) begin
+    if (!waiting) begin
       if (transfer && bus_register) begin
         ahb_hrdata <= ahb_haddr[2] ? {31'b0, datapath_reset_seen} : ID_VALUE;
       end

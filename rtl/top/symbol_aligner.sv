@@ -1,8 +1,6 @@
 // Symbol aligner top level: eight lane partitions with their banks and bank
 // controllers, the tracking loop, the register file and the clock root.
-module symbol_aligner #(
-  parameter int SEARCH_LAGS = 16
-) (
+module symbol_aligner (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic [7:0]   rx_valid,
@@ -227,9 +225,7 @@ module symbol_aligner #(
   assign scan_out[67:64] = '0;
 
   // Tracking loop
-  tracking_loop #(
-    .SEARCH_LAGS(SEARCH_LAGS)
-  ) u_tracking_loop (
+  tracking_loop u_tracking_loop (
     .clk(quarter_clock),
     .reset_n(rst_quarter_n),
     .scan_enable(scan_en),
@@ -265,6 +261,7 @@ module symbol_aligner #(
   // Register file
   ahb_regs u_ahb_regs (
     .bus_clock(bus_clock),
+    .ahb_hresetn(ahb_hresetn),
     .bus_reset_n(bus_reset_n),
     .datapath_reset(datapath_reset),
     .ahb_hsel(ahb_hsel),

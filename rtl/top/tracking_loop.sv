@@ -5,9 +5,7 @@
 // updates the carrier's tau and nu over two cycles and computes the phase
 // step for the lane's update port. Register writes use the update's second
 // cycle and win over an update of the same carrier in that cycle.
-module tracking_loop #(
-  parameter int SEARCH_LAGS = 16
-) (
+module tracking_loop (
   input  logic             clk,
   input  logic             reset_n,
   input  logic             scan_enable,
@@ -44,7 +42,10 @@ module tracking_loop #(
   input  logic [15:0]      limit_clear
 );
 
+  localparam int SEARCH_LAGS = aligner_pkg::SEARCH_LAGS;
   localparam int HALF_LAGS = SEARCH_LAGS / 2;
+  localparam logic signed [13:0] TIMING_HIGH = 14'(aligner_pkg::TIMING_LIMIT);
+  localparam logic signed [13:0] TIMING_LOW = -14'(aligner_pkg::TIMING_LIMIT);
   localparam logic [1:0] SELECT_TIMING_INT = 2'd0;
   localparam logic [1:0] SELECT_TIMING_FRAC = 2'd1;
   localparam logic [1:0] SELECT_OFFSET = 2'd2;
@@ -56,16 +57,32 @@ module tracking_loop #(
   // 1 + 6 + 0.5 = 7.5 of the 10 clk_quarter cycles allowed.
   localparam int RESULT_DEPTH = 6;
 
+  // Drift limit of one sample per symbol, in 2^-24 sample. It keeps the
+  // resampler's drift inside one window below a sample, which is what the
+  // lane's window queue can follow.
+  localparam logic signed [37:0] OFFSET_HIGH = 38'sd16777216;
+  localparam logic signed [37:0] OFFSET_LOW = -38'sd16777216;
+
   // Timing clamp: returns {clamped, T, mu}
   function automatic logic [34:0] clamp_timing(input logic signed [37:0] target);
     logic signed [13:0] whole;
     whole = target[37:24];
-    if (whole > 14'sd224) begin
-      return {1'b1, 10'sd224, 24'd0};
-    end else if (whole < -14'sd224) begin
-      return {1'b1, -10'sd224, 24'd0};
+    if (whole > TIMING_HIGH) begin
+      return {1'b1, TIMING_HIGH[9:0], 24'd0};
+    end else if (whole < TIMING_LOW) begin
+      return {1'b1, TIMING_LOW[9:0], 24'd0};
     end
     return {1'b0, target[33:0]};
+  endfunction
+
+  // Offset clamp
+  function automatic logic [31:0] clamp_offset(input logic signed [37:0] value);
+    if (value > OFFSET_HIGH) begin
+      return OFFSET_HIGH[31:0];
+    end else if (value < OFFSET_LOW) begin
+      return OFFSET_LOW[31:0];
+    end
+    return value[31:0];
   endfunction
 
   // One restoring division step: returns {quotient bit, remainder}
@@ -173,13 +190,16 @@ module tracking_loop #(
   logic signed [36:0] apply_proportional;
   logic        record_updates;
   logic signed [37:0] tau_sum;
-  logic signed [31:0] offset_sum;
+  logic signed [37:0] offset_sum;
+  logic [31:0] offset_update;
   logic signed [37:0] update_target;
   logic [34:0] update_clamp;
   logic        write_field;
   logic        write_allowed;
   logic        write_enable;
   logic        update_enable;
+  logic [9:0]  written_timing;
+  logic [23:0] written_phase;
   logic signed [37:0] written_target;
   logic [34:0] written_clamp;
   logic [31:0] written_offset;
@@ -390,7 +410,8 @@ module tracking_loop #(
 
   assign record_updates = apply_valid && !apply_flags[3] && !apply_flags[2];
   assign tau_sum = 38'(apply_tau) + 38'(apply_offset) + 38'(apply_proportional);
-  assign offset_sum = apply_offset + 32'(product >>> 16);
+  assign offset_sum = 38'(apply_offset) + 38'(product >>> 16);
+  assign offset_update = clamp_offset(offset_sum);
   assign update_target = apply_flags[0] ? {{3{apply_edge[10]}}, apply_edge, 24'd0} : tau_sum;
   assign update_clamp = clamp_timing(update_target);
 
@@ -403,15 +424,19 @@ module tracking_loop #(
   assign register_done = register_request && (!write_field || write_allowed);
 
   always_comb begin
+    written_timing = timing_state[register_carrier];
+    written_phase = phase_state[register_carrier];
     case (register_select)
-      SELECT_TIMING_INT: written_target = {{4{register_write_data[9]}}, register_write_data[9:0], phase_state[register_carrier]};
-      SELECT_TIMING_FRAC: written_target = {{4{timing_state[register_carrier][9]}}, timing_state[register_carrier], register_write_data[23:0]};
-      default: written_target = {{4{timing_state[register_carrier][9]}}, timing_state[register_carrier], phase_state[register_carrier]};
+      SELECT_TIMING_INT: written_timing = register_write_data[9:0];
+      SELECT_TIMING_FRAC: written_phase = register_write_data[23:0];
+      default: ;
     endcase
   end
 
+  assign written_target = 38'(signed'({written_timing, written_phase}));
   assign written_clamp = clamp_timing(written_target);
-  assign written_offset = (register_select == SELECT_OFFSET) ? register_write_data : offset_state[register_carrier];
+  assign written_offset = (register_select == SELECT_OFFSET) ? clamp_offset(38'(signed'(register_write_data)))
+                                                             : offset_state[register_carrier];
 
   always_comb begin
     case (register_select)
@@ -427,7 +452,7 @@ module tracking_loop #(
   assign state_carrier = write_enable ? register_carrier : apply_carrier;
   assign state_timing = write_enable ? written_clamp[33:24] : update_clamp[33:24];
   assign state_phase = write_enable ? written_clamp[23:0] : update_clamp[23:0];
-  assign state_offset = write_enable ? written_offset : (apply_flags[0] ? apply_offset : offset_sum);
+  assign state_offset = write_enable ? written_offset : (apply_flags[0] ? apply_offset : offset_update);
 
   // Reset goes through the shared buses, with every carrier's clock open
   assign state_timing_in = reset_n ? state_timing : '0;

@@ -20,11 +20,14 @@ runs=(
   "+test=reset_min +seed=112"
 )
 
+# RTL of the design description, in its order (packages first)
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mkdir -p "$build"
 verilator --binary --timing -Wno-fatal --top-module symbol_aligner_tb -j 4 --Mdir "$build" \
   -o symbol_aligner_tb \
   tb/aligner_tb_pkg.sv tb/symbol_aligner_tb.sv \
-  rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv sim/fakeram_256x64.sv sim/cells/*.sv sim/cells/*.v \
-  > "$build.log" 2>&1 || { tail -20 "$build.log"; echo "0 passed, ${#runs[@]} failed"; exit 1; }
+  "${rtl[@]}" sim/fakeram_256x64.sv sim/cells/*.sv sim/cells/*.v \
+  > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; echo "0 passed, ${#runs[@]} failed"; exit 1; }
 
 passed=0
 failed=0

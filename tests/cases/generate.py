@@ -20,6 +20,7 @@ ACTION_WORDS = 16
 WINDOW_WORDS = 8
 Q12 = st.DELAY_FRACTION
 ALL = 0xFFFF
+HALF = params.SEARCH_LAGS // 2
 
 
 def q12(samples):
@@ -64,7 +65,7 @@ def workload():
     rng = random.Random(11)
     scn = base("workload", 101, 7, rho=0xE000)
     for cs in scn.stream.carriers:
-        cs.tau0 = q12(rng.uniform(-5.0, 5.0))
+        cs.tau0 = q12(rng.uniform(-2.5, 2.5))
         cs.drift = rng.choice((-1, 1)) * q12(rng.uniform(0.01, 0.08))
     state_reads(scn, 3, range(16))
     state_reads(scn, 6, range(16))
@@ -76,7 +77,7 @@ def boundary16():
     rng = random.Random(12)
     scn = base("boundary16", 102, 6, rho=None, gap=75)
     for cs in scn.stream.carriers:
-        cs.tau0 = q12(rng.uniform(-7.0, 6.5))
+        cs.tau0 = q12(rng.uniform(-3.0, 2.5))
         cs.drift = q12(rng.uniform(-0.05, 0.05))
     for symbol in range(2, 6):
         state_reads(scn, symbol, range(16))
@@ -88,7 +89,7 @@ def extended_prefix():
     rng = random.Random(13)
     scn = base("extended_prefix", 103, 6, ecp_mask=0b001001)
     for cs in scn.stream.carriers:
-        cs.tau0 = q12(rng.uniform(-4.0, 4.0))
+        cs.tau0 = q12(rng.uniform(-2.0, 2.0))
         cs.drift = q12(rng.uniform(-0.04, 0.04))
     for symbol in range(2, 6):
         state_reads(scn, symbol, range(16))
@@ -97,8 +98,9 @@ def extended_prefix():
 
 def search_edges():
     scn = base("search_edges", 104, 7)
-    offsets = [-8.0, -9.0, -12.0, -20.0, 9.0, 12.0, 20.0, 7.4,
-               -7.6, 8.0, -8.5, 15.0, -15.0, 7.9, 0.0, -3.3]
+    # With 8 lags, lag k is a start of k - 4 samples from T_cap, so -4 and +3 are the edge lags
+    offsets = [-4.0, -4.5, -6.0, -10.0, 4.5, 6.0, 10.0, 3.7,
+               -3.8, 4.0, -4.25, 7.5, -7.5, 3.95, 0.0, -1.65]
     for cs, offset in zip(scn.stream.carriers, offsets):
         cs.tau0 = q12(offset)
     for symbol in range(2, 7):
@@ -108,24 +110,42 @@ def search_edges():
 
 def realign_edges():
     scn = base("realign_edges", 105, 7)
+    register = params.carrier_register
     plan = {0: (220, 226.3), 1: (220, 232.0), 2: (-220, -227.2), 3: (-220, -235.0),
             4: (200, 203.6), 5: (-200, -197.5), 6: (224, 224.0), 7: (-224, -226.0),
             8: (221, 229.5), 9: (-221, -229.5)}
     for q, (start, offset) in plan.items():
         scn.stream.carriers[q].tau0 = q12(offset)
-        scn.add(sc.SETUP, sc.WRITE, params.carrier_register(params.TIMING_INT, q), start & 0x3FF)
+        scn.add(sc.SETUP, sc.WRITE, register(params.TIMING_INT, q), start & 0x3FF)
     for q in range(10, 16):
         scn.stream.carriers[q].tau0 = q12(0.5 * (q - 12))
+
+    # Drift held to one sample per symbol, by a write and by the integrator
+    scn.stream.carriers[11].tau0 = q12(2.0)
+    scn.stream.carriers[12].tau0 = q12(-2.0)
+    scn.add(sc.SETUP, sc.WRITE, register(params.OFFSET, 10), 0x7FFFFFFF)
+    scn.add(sc.SETUP, sc.WRITE, register(params.OFFSET, 11), 0x00FFF000)
+    scn.add(sc.SETUP, sc.WRITE, register(params.OFFSET, 12), -0x00FFF000 & params.MASK32)
+    scn.add(sc.SETUP, sc.STATE, extra=10)
+
     for symbol in range(2, 7):
-        state_reads(scn, symbol, range(10))
+        state_reads(scn, symbol, range(16))
         status_reads(scn, symbol, registers=(params.LIMIT_STATUS,))
+
     # Clear two limit bits while their carriers stay clamped, and move one carrier back
-    scn.add(scn.at(3, 2600), sc.WRITE, params.LIMIT_STATUS, 0x0003)
+    scn.add(scn.at(3, 2600), sc.WRITE, params.LIMIT_STATUS, 0x0180)
     scn.add(scn.at(3, 2700), sc.READ, params.LIMIT_STATUS)
-    scn.add(scn.at(4, 2600), sc.WRITE, params.carrier_register(params.TIMING_INT, 6), 0)
+    scn.add(scn.at(4, 2600), sc.WRITE, register(params.TIMING_INT, 6), 0)
     scn.add(scn.at(4, 2700), sc.WRITE, params.LIMIT_STATUS, 0xFFFF)
     scn.add(scn.at(4, 2800), sc.READ, params.LIMIT_STATUS)
     state_reads(scn, 4, (6,), phase=2900)
+
+    # Timing writes beyond the limit, and an offset write beyond one sample
+    scn.add(scn.at(5, 2600), sc.WRITE, register(params.TIMING_INT, 13), 300)
+    scn.add(scn.at(5, 2600), sc.WRITE, register(params.TIMING_INT, 14), -300 & 0x3FF)
+    scn.add(scn.at(5, 2600), sc.WRITE, register(params.OFFSET, 15), 0x80000000)
+    scn.add(scn.at(5, 2800), sc.READ, params.LIMIT_STATUS)
+    state_reads(scn, 5, (13, 14, 15), phase=2900)
     return scn
 
 
@@ -140,7 +160,8 @@ def zero_flat():
     for q in range(8, 12):
         carriers[q].mode = st.MODE_DC
         carriers[q].dc = 1000
-        carriers[q].bump_position = 282 + (q - 8)
+        # The bump joins the lags from 3 + q - 8 on, which gives interior peaks
+        carriers[q].bump_position = params.CP_NORMAL - HALF + 2 + (q - 8)
         carriers[q].bump_delta = 1
     carriers[12].amp_shift = 6
     carriers[12].tau0 = q12(1.5)
@@ -149,7 +170,7 @@ def zero_flat():
     carriers[13].dc = 30000
     scn.add(sc.SETUP, sc.WRITE, params.carrier_register(params.TIMING_FRAC, 13), 0x800000)
     carriers[14].tau0 = q12(-2.2)
-    carriers[15].tau0 = q12(3.1)
+    carriers[15].tau0 = q12(2.1)
     for symbol in range(2, 7):
         state_reads(scn, symbol, range(16))
     # Zero input steps the timing like any flat metric until the threshold holds it
@@ -161,8 +182,8 @@ def zero_flat():
 
 def settle():
     scn = base("settle", 107, 7, kp=0xC000, ki=0)
-    offsets = [0.3, 0.3, -0.3, 1.3, 2.7, -1.7, 0.3, 0.3,
-               0.3, 0.55, -0.45, 0.3, 3.3, -2.3, 0.3, 0.3]
+    offsets = [0.3, 0.3, -0.3, 1.3, 2.2, -1.7, 0.3, 0.3,
+               0.3, 0.55, -0.45, 0.3, -3.3, -2.3, 0.3, 0.3]
     for cs, offset in zip(scn.stream.carriers, offsets):
         cs.repeat = True
         cs.tau0 = q12(offset)
@@ -176,7 +197,7 @@ def config_change():
     carriers = scn.stream.carriers
     rng = random.Random(14)
     for cs in carriers:
-        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+        cs.tau0 = q12(rng.uniform(-2.5, 2.5))
         cs.drift = q12(rng.uniform(-0.03, 0.03))
     carriers[5].missing_mask = 1 << 3
     carriers[12].extra_symbol = 2
@@ -226,7 +247,7 @@ def write_collide():
     scn = base("write_collide", 109, 7)
     rng = random.Random(15)
     for cs in scn.stream.carriers:
-        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+        cs.tau0 = q12(rng.uniform(-2.5, 2.5))
         cs.drift = q12(rng.uniform(-0.03, 0.03))
     register = params.carrier_register
     bursts = [(2, 1, params.TIMING_FRAC, 0x123456), (3, 6, params.TIMING_INT, 2),
@@ -245,12 +266,15 @@ def reset_datapath():
     scn = base("reset_datapath", 110, 6, gap=20)
     rng = random.Random(16)
     for cs in scn.stream.carriers:
-        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
-    # Plain reset in mid-traffic, then one in each cycle of a datapath transfer
-    scn.add(scn.at(1, 800), sc.RESET_CORE, data=sc.PLAIN, extra=sc.NO_LANE, slack=400)
+        cs.tau0 = q12(rng.uniform(-2.5, 2.5))
+    # Plain reset in mid-traffic, then one in each cycle of a datapath transfer. After
+    # each a lane repeats a carrier, so every one checks when samples are taken again.
+    scn.add(scn.at(1, 800), sc.RESET_CORE, data=sc.PLAIN, extra=7, slack=400)
     for cycle in range(14):
-        scn.add(scn.at(1, 1300 + 260 * cycle), sc.RESET_CORE, data=cycle,
-                extra=2 if cycle == 13 else sc.NO_LANE, slack=400)
+        scn.add(scn.at(1, 1300 + 260 * cycle), sc.RESET_CORE, data=cycle, extra=cycle % params.LANES,
+                slack=400)
+    for cycle in (1, 2):
+        scn.add(scn.at(2, 400 + 300 * cycle), sc.RESET_CORE, data=sc.EARLY + cycle, extra=cycle + 3, slack=400)
     scn.add(scn.at(2, 1500), sc.WRITE, params.CONTROL, ALL)
     scn.add(scn.at(2, 1550), sc.WRITE, params.RHO, 0xF000)
     status_reads(scn, 2, phase=1600)
@@ -264,7 +288,7 @@ def reset_ahb():
     scn = base("reset_ahb", 111, 5, threshold=3)
     rng = random.Random(17)
     for cs in scn.stream.carriers:
-        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+        cs.tau0 = q12(rng.uniform(-2.5, 2.5))
         cs.drift = q12(rng.uniform(-0.03, 0.03))
     scn.add(scn.at(2, 700), sc.RESET_AHB, data=sc.PLAIN, slack=400)
     for cycle in range(14):
@@ -281,9 +305,10 @@ def reset_min():
     scn = base("reset_min", 112, 6, gap=10)
     rng = random.Random(18)
     for cs in scn.stream.carriers:
-        cs.tau0 = q12(rng.uniform(-3.0, 3.0))
+        cs.tau0 = q12(rng.uniform(-2.5, 2.5))
     for cycle in range(14):
-        scn.add(scn.at(1, 600 + 260 * cycle), sc.RESET_BOTH, data=cycle, extra=sc.NO_LANE, slack=400)
+        scn.add(scn.at(1, 600 + 260 * cycle), sc.RESET_BOTH, data=cycle, extra=(cycle + 3) % params.LANES,
+                slack=400)
     scn.add(scn.at(2, 300), sc.RESET_BOTH, data=sc.PLAIN, extra=sc.NO_LANE, slack=400)
     scn.add(scn.at(2, 800), sc.RESET_BOTH, data=sc.TEST_MODE, extra=5, slack=400)
     scn.add(scn.at(2, 1500), sc.WRITE, params.CONTROL, ALL)
@@ -328,11 +353,21 @@ def words(scn, model):
     return header + carriers + actions + windows + alternatives
 
 
+# Purpose checks: each fails the generation if a scenario no longer does its job
+def loop_reads(scn, q):
+    """(tau in 2^-24 samples, nu, LAST_PEAK) of each state read of carrier q."""
+    reads = []
+    for action in scn.actions:
+        if action.kind == sc.STATE and action.extra == q:
+            timing, phase, offset, peak = action.alternatives[0]
+            reads.append(((params.signed(timing, 10) << 24) + phase, params.signed(offset, 32), peak))
+    return reads
+
+
 def check_settling(scn):
     """The loop state of every carrier approaches its final value from one side."""
     for q in range(params.CARRIERS):
-        reads = [a for a in scn.actions if a.kind == sc.STATE and a.extra == q]
-        taus = [(params.signed(a.alternatives[0][0], 10) << 24) + a.alternatives[0][1] for a in reads]
+        taus = [tau for tau, _, _ in loop_reads(scn, q)]
         final = taus[-1]
         distances = [tau - final for tau in taus]
         if any(d * distances[0] < 0 for d in distances):
@@ -341,9 +376,51 @@ def check_settling(scn):
             raise SystemExit("settle: carrier %d moves away from its final value" % q)
 
 
+def check_search_edges(scn):
+    """A start beyond either end of the window steps the estimate by exactly L/2."""
+    low_edge, high_edge = 0x100, 0x100 | (params.SEARCH_LAGS - 1)
+    for q, cs in enumerate(scn.stream.carriers):
+        reads = loop_reads(scn, q)
+        offset = cs.tau0 / Q12
+        if offset <= -HALF and (reads[0][0] != -HALF << 24 or reads[0][2] & 0x1FF != low_edge):
+            raise SystemExit("search_edges: carrier %d took no low edge step" % q)
+        if offset >= HALF and (reads[0][0] != HALF << 24 or reads[0][2] & 0x1FF != high_edge):
+            raise SystemExit("search_edges: carrier %d took no high edge step" % q)
+    # The capture in flight at the first step lands on the same value
+    if [tau for tau, _, _ in loop_reads(scn, 9)[:2]] != [HALF << 24] * 2:
+        raise SystemExit("search_edges: carrier 9 overshoots its first step")
+    if -2 * HALF << 24 not in [tau for tau, _, _ in loop_reads(scn, 3)]:
+        raise SystemExit("search_edges: carrier 3 took no second edge step")
+
+
+def check_realign_edges(scn):
+    """Clamps of T by an edge step, an update and a write, and of nu by a write and an update."""
+    limit = params.T_LIMIT << 24
+    first = {q: loop_reads(scn, q) for q in range(params.CARRIERS)}
+    facts = {
+        "edge step clamped": first[8][0][0] == limit and first[9][0][0] == -limit,
+        "update clamped": first[7][0][0] == -limit,
+        "timing writes clamped": [r[0] for r in first[13] if abs(r[0]) == limit] == [limit]
+                                 and [r[0] for r in first[14] if abs(r[0]) == limit] == [-limit],
+        "offset write clamped": first[10][0][1] == params.OFFSET_LIMIT
+                                and -params.OFFSET_LIMIT in [r[1] for r in first[15]],
+        "offset update clamped": params.OFFSET_LIMIT in [r[1] for r in first[11][1:]]
+                                 and -params.OFFSET_LIMIT in [r[1] for r in first[12][1:]],
+    }
+    statuses = [a.expected for a in scn.actions if a.kind == sc.READ and a.address == params.LIMIT_STATUS]
+    facts["limit bits cleared and set again"] = (0x0200 in statuses and 0 in statuses
+                                                 and any(v & 0x6000 == 0x6000 for v in statuses))
+    missing = [name for name, seen in facts.items() if not seen]
+    if missing:
+        raise SystemExit("realign_edges: not reached: " + ", ".join(missing))
+
+
+CHECKS = {"settle": check_settling, "search_edges": check_search_edges, "realign_edges": check_realign_edges}
+
+
 # Rough bus time of each action in carrier samples, from 36 samples per datapath access
 DURATION = {sc.WRITE: 40, sc.READ: 40, sc.STATE: 150, sc.ALTERNATION: 2, sc.RESET_CORE: 300,
-            sc.RESET_AHB: 300, sc.RESET_BOTH: 300, sc.PROCEDURE: 2500}
+            sc.RESET_AHB: 300, sc.RESET_BOTH: 300, sc.PROCEDURE: 2700}
 
 
 def allow_queueing(scn):
@@ -362,8 +439,8 @@ def write_case(scn, directory):
     scn.actions.sort(key=lambda a: a.time)
     allow_queueing(scn)
     model = Model(scn).run()
-    if scn.name == "settle":
-        check_settling(scn)
+    if scn.name in CHECKS:
+        CHECKS[scn.name](scn)
     data = words(scn, model)
     path = directory / (scn.name + ".hex")
     with open(path, "w") as handle:

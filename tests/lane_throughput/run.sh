@@ -12,7 +12,7 @@ run_case() {
   echo "== $name $*"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-TIMESCALEMOD +systemverilogext+v \
       --top-module lane_throughput_tb "$@" --Mdir "$directory" \
-      "$root/sim/cells/ICGx1_ASAP7_75t_L.v" "$root/rtl/common/clock_gate.sv" "$root"/rtl/lane/*.sv \
+      "$root/sim/cells/ICGx1_ASAP7_75t_L.v" "$root/rtl/common/aligner_pkg.sv" "$root/rtl/common/clock_gate.sv" "$root"/rtl/lane/*.sv \
       "$root/tests/lane_throughput/lane_throughput_tb.sv" > "$directory.build.log" 2>&1; then
     echo "build failed, see $directory.build.log"
     status=1

@@ -78,7 +78,7 @@ def test_loop_settles_on_the_true_start():
 
 
 def test_centre_of_the_lag_entries_is_caught():
-    # The centre of the 16 entries (7.5) instead of L/2 leaves the window half a sample late
+    # The centre of the L entries, (L - 1) / 2, instead of L/2 leaves the window half a sample late
     assert abs(track(2.0, centre_q24=(L // 2) << 24)[-1] - track(2.0)[-1]) < 1e-6
     with pytest.raises(AssertionError):
         check_settled(track(2.0, centre_q24=(L - 1) << 23), 2.0)
@@ -97,10 +97,41 @@ def test_special_records():
     for held in (replace(flat, extended=1), replace(flat, energy=10)):
         after = loop.update(state, held, 0x2000, 0x400, 100)
         assert (after.tau, after.nu, after.count) == (state.tau, state.nu, state.count)
-    high = loop.update(loop.CarrierState(tau=220 << 24), replace(edge_high, timing=220), 0x2000, 0, 0)
-    low = loop.update(loop.CarrierState(tau=-220 << 24), replace(edge_low, timing=-220), 0x2000, 0, 0)
-    assert (high.tau, high.limit) == (params.T_LIMIT << 24, True)
-    assert (low.tau, low.limit) == (-params.T_LIMIT << 24, True)
+    for edge, step in ((edge_high, 1), (edge_low, -1)):
+        # An edge step onto the limit is not clamped, one past it is
+        start = step * (params.T_LIMIT - L // 2)
+        onto = loop.update(loop.CarrierState(tau=start << 24), replace(edge, timing=start), 0x2000, 0, 0)
+        past = loop.update(loop.CarrierState(tau=start << 24), replace(edge, timing=start + step), 0x2000, 0, 0)
+        assert (onto.tau, onto.limit) == (step * params.T_LIMIT << 24, False)
+        assert (past.tau, past.limit) == (step * params.T_LIMIT << 24, True)
+    held_edge = loop.update(state, replace(edge_low, extended=1), 0x2000, 0x400, 0)
+    assert (held_edge.tau, held_edge.nu, held_edge.count) == (state.tau, state.nu, state.count)
+
+
+def test_loop_update_and_clamps():
+    # tau moves by the old nu; nu then takes the integral step and is held to one sample
+    record = search.Record(0, L // 2 + 1, 800, 1000, 800, 5000, 0, 0)
+    near = (1 << 24) - 100
+    for nu in (near, -near):
+        state = loop.CarrierState(tau=0, nu=nu)
+        after = loop.update(state, record, 0x2000, 0x4000, 0)
+        error = 1 << 24
+        assert after.tau == nu + ((0x2000 * error) >> 16)
+        expected = nu + ((0x4000 * error) >> 16)
+        assert after.nu == max(-(1 << 24), min(1 << 24, expected))
+    assert loop.update(loop.CarrierState(nu=near), record, 0x2000, 0x4000, 0).nu == 1 << 24
+    assert loop.update(loop.CarrierState(nu=-near), replace(record, peak=L // 2 - 1), 0x2000, 0x4000, 0).nu == -1 << 24
+
+    # Writes: TIMING_INT beyond 224 clamps with mu = 0 and the limit bit, OFFSET beyond one sample clamps
+    state = loop.CarrierState(tau=(5 << 24) | 0x123456)
+    for value, timing, limit in ((224, 224, False), (225, 224, True), (-225 & 0x3FF, -224, True),
+                                 (-224 & 0x3FF, -224, False), (0x1FF, 224, True)):
+        written = loop.write(state, 0, value)
+        assert (written.timing, written.limit) == (timing, limit)
+        assert written.phase == (0 if limit else 0x123456)
+    for value, nu in ((0x7FFFFFFF, 1 << 24), (0x80000000, -1 << 24), (0x01000000, 1 << 24),
+                      (0xFEFFFFFF, -1 << 24), (0x00FFFFFF, 0x00FFFFFF)):
+        assert loop.write(state, 8, value).nu == nu
 
 
 def test_resampler_is_exact_at_zero_phase_and_close_between_samples():

@@ -7,8 +7,11 @@ build=${BUILD_DIR:-build/xprop}
 mkdir -p "$build"
 checks=4
 
+# RTL of the design description, in its order (packages first)
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
 if ! iverilog -g2012 -gsupported-assertions -o "$build/xprop.vvp" -s symbol_aligner_xprop_tb \
-    tests/xprop/xprop_tb.sv rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv \
+    tests/xprop/xprop_tb.sv "${rtl[@]}" \
     sim/fakeram_256x64.sv sim/cells/*.sv sim/cells/*.v > "$build/compile.log" 2>&1; then
   grep -v 'sorry: constant selects' "$build/compile.log" | head -20
   echo "0 passed, $checks failed"

@@ -5,7 +5,7 @@
 module symbol_aligner_xprop_tb;
 
   logic clk_core = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [7:0] rx_valid = '0;
   logic [7:0] rx_carrier = '0;
   logic [7:0] rx_sop = '0;
@@ -145,6 +145,8 @@ module symbol_aligner_xprop_tb;
 
   initial begin
     logic [31:0] value;
+    // The clock divider is cleared when it first sees the reset, so rst_n starts high
+    repeat (6) @(posedge clk_core);
     minimum_resets();
     checking = 1'b1;
     repeat (2000) @(posedge clk_core);
