@@ -14,6 +14,78 @@ sdc = ["constraints/aligner_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/aligner_lane_shift.sdc"]
 
+# Port budgets of the lane, derived from the top's in the lane's constraints.
+# Drivers and loads as the constraints set them.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Deframer input: the top's 380 ps plus up to 180 ps of wire across three lanes
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+# FFT output: the top's 420 ps plus the same wire
+[[timing.port]]
+name = "fft_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+# clk_half ports, registered on both sides: half the clk_half period each
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+
+[[timing.port]]
+name = "metric_*"
+modes = ["func"]
+input_ns = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+
+[[timing.port]]
+name = "update_*"
+modes = ["func"]
+input_ns = [0.0, 0.941]
+
+[[timing.port]]
+name = "rst_half_n"
+modes = ["func"]
+input_ns = [0.0, 0.941]
+
+# Configuration, status and the core reset from the centre of the die
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+# Scan ports in mode func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Every port in mode shift, against scan_clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -3,7 +3,7 @@
 // Farrow resampler and framer. The cyclic prefix of each symbol is captured in the ring and replayed
 // against its tail for the timing search, whose peak goes out on the metric port.
 module aligner_lane #(
-  parameter int SEARCH_LAGS = 16
+  parameter int SEARCH_LAGS = aligner_pkg::SEARCH_LAGS
 ) (
   input  logic        clk_core,
   input  logic        clk_half,

@@ -5,7 +5,7 @@
 // R(k - 1) of lags 0 to L-1 are taken at i = 0 to L-1 and needed again in the same order at i = 287 to
 // 286 + L, so they wait in a shift chain per carrier that is clocked only in those cycles.
 module cp_correlator #(
-  parameter int SEARCH_LAGS = 16
+  parameter int SEARCH_LAGS = aligner_pkg::SEARCH_LAGS
 ) (
   input  logic               clk,
   input  logic               reset_n,
@@ -26,7 +26,7 @@ module cp_correlator #(
   output logic [40:0]        completion_energy
 );
 
-  localparam int WINDOW = 288;
+  localparam int WINDOW = aligner_pkg::NORMAL_PREFIX;
   localparam int START_WIDTH = 32 + $clog2(SEARCH_LAGS);
 
   // Pair register

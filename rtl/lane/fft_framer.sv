@@ -26,9 +26,9 @@ module fft_framer (
 );
 
   localparam logic [12:0] RELOAD_INDEX = 13'd144;
-  localparam logic [12:0] NORMAL_PREFIX = 13'd288;
-  localparam logic [12:0] EXTENDED_PREFIX = 13'd544;
-  localparam logic [12:0] WINDOW_LAST = 13'd4095;
+  localparam logic [12:0] NORMAL_PREFIX = 13'(aligner_pkg::NORMAL_PREFIX);
+  localparam logic [12:0] EXTENDED_PREFIX = 13'(aligner_pkg::EXTENDED_PREFIX);
+  localparam logic [12:0] WINDOW_LAST = 13'(aligner_pkg::BODY_LENGTH - 1);
 
   // Per-carrier delayed start and output count
   logic        delay_pending [2];

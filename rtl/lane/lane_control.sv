@@ -3,7 +3,7 @@
 // its capture at T_cap - L/2 of the next symbol. A closed capture hands over to the tail process, which
 // prefetches the capture words from the ring and tags the tail samples 4,096 samples after the opening.
 module lane_control #(
-  parameter int SEARCH_LAGS = 16,
+  parameter int SEARCH_LAGS = aligner_pkg::SEARCH_LAGS,
   parameter int REPLAY_LOOKAHEAD = 5
 ) (
   input  logic             clk_core,
@@ -53,13 +53,14 @@ module lane_control #(
   output logic             status_alternation
 );
 
-  localparam int CAPTURE_LENGTH = 287 + SEARCH_LAGS;
-  localparam logic [12:0] NORMAL_LENGTH = 13'd4384;
-  localparam logic [12:0] EXTENDED_LENGTH = 13'd4640;
+  localparam int BODY_LENGTH = aligner_pkg::BODY_LENGTH;
+  localparam int CAPTURE_LENGTH = aligner_pkg::NORMAL_PREFIX - 1 + SEARCH_LAGS;
+  localparam logic [12:0] NORMAL_LENGTH = 13'(BODY_LENGTH + aligner_pkg::NORMAL_PREFIX);
+  localparam logic [12:0] EXTENDED_LENGTH = 13'(BODY_LENGTH + aligner_pkg::EXTENDED_PREFIX);
   localparam logic [12:0] LATCH_INDEX = 13'd2048;
   localparam logic [12:0] OPEN_BIAS = 13'(SEARCH_LAGS / 2 + 2049);
   localparam logic [8:0] LAST_CAPTURE = 9'(CAPTURE_LENGTH - 1);
-  localparam logic signed [12:0] TAIL_START = 13'(CAPTURE_LENGTH - 1 - 4096);
+  localparam logic signed [12:0] TAIL_START = 13'(CAPTURE_LENGTH - 1 - BODY_LENGTH);
   localparam logic signed [12:0] TAIL_LAST = 13'(CAPTURE_LENGTH - 1);
   localparam logic signed [12:0] TAIL_END = 13'(CAPTURE_LENGTH);
   localparam logic signed [12:0] PREFETCH_FIRST = -13'(2 * REPLAY_LOOKAHEAD);

@@ -3,7 +3,7 @@
 // carrier, the best lag with its neighbours. After lag L-1 of a capture that was written whole, the record
 // is offered on the metric port, which takes the next record once metric_ack has caught up with metric_req.
 module peak_picker #(
-  parameter int SEARCH_LAGS = 16
+  parameter int SEARCH_LAGS = aligner_pkg::SEARCH_LAGS
 ) (
   input  logic               clk_core,
   input  logic               clk_half,

@@ -1,0 +1,89 @@
+# Implementation flow for symbol_aligner and its lane partition.
+# Every run builds under build/, one folder for each level.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON_EXE ?= /opt/eda/bin/python3
+export TMPDIR ?= /tmp
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 is the one flop with Q, which has no scan twin. The platform also
+# bars every cell below unit drive (*xp*), which doubled the lane's cell count
+# in its first synthesis, so those are allowed here.
+FLOW_DONT_USE = *x1p*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to LVT and RVT alone. SLVT comes in only where timing
+# repair needs it, which keeps it under a quarter of the cells.
+SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# Lane partition
+LANE_WORK    = $(CURDIR)/build/flow_lane
+LANE_RESULTS = $(LANE_WORK)/results/asap7/aligner_lane/base
+LANE_ORFS    = $(MAKE) -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+               WORK_HOME=$(LANE_WORK) NUM_CORES=$(NUM_CORES)
+LANE_STAGE   = $(LANE_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: lane-synth lane-floorplan lane-place lane-global-place lane-cts lane-route lane-final \
+        lane-abstract lane-timing lane-check lane-clean
+
+lane-synth:
+	$(LANE_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+lane-floorplan: lane-synth
+	$(LANE_STAGE) floorplan
+
+lane-place: lane-floorplan
+	$(LANE_STAGE) place
+
+# Through global placement only, as CI runs it
+lane-global-place: lane-floorplan
+	$(LANE_STAGE) $(LANE_RESULTS)/3_3_place_gp.odb
+
+lane-cts: lane-place
+	$(LANE_STAGE) cts
+
+lane-route: lane-cts
+	$(LANE_STAGE) route
+
+lane-final: lane-route
+	$(LANE_STAGE) finish
+
+# Timing views and LEF, one session a corner. VIEW_STAGE=4_cts gives early
+# views from the built tree.
+VIEW_STAGE ?= 6_final
+lane-abstract: $(if $(filter 4_cts,$(VIEW_STAGE)),lane-cts,lane-final)
+	for corner in slow fast; do \
+	  $(LANE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/lane/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner VIEW_CORNER=$$corner \
+	    VIEW_STAGE=$(VIEW_STAGE) || exit 1; \
+	done
+
+# Slack for each clock, cells and flavours at the slow corner:
+# make lane-timing STAGE=3_place (or 4_cts, 5_route, 6_final) TIMING_CORNER=fast
+STAGE ?= 3_place
+TIMING_CORNER ?= slow
+lane-timing:
+	$(LANE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_$(STAGE) \
+	  STAGE_ODB=$(LANE_RESULTS)/$(STAGE).odb STAGE_SDC=$(LANE_RESULTS)/$(STAGE).sdc \
+	  STAGE_SPEF=$(LANE_RESULTS)/$(STAGE).spef \
+	  STAGE_PROPAGATED=$(if $(filter 3_% 2_%,$(STAGE)),0,1) STAGE_CORNER=$(TIMING_CORNER)
+
+# Floorplan and scan targets on the placed lane
+LANE_CHECK_DB ?= $(LANE_RESULTS)/3_place.odb
+lane-check:
+	openroad -exit -no_splash -python tests/floorplan/lane_floorplan.py $(LANE_CHECK_DB)
+
+# Restart from a stage: lane-clean-floorplan, lane-clean-place, ...
+lane-clean-%:
+	$(LANE_STAGE) clean_$*
+
+lane-clean:
+	$(LANE_STAGE) clean_all
+include flow/top/top.mk
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	tests/ci.sh

@@ -1,0 +1,25 @@
+# Lane views for the top, one corner a session
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+set spef $::env(RESULTS_DIR)/$stage.spef
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(LAYER_PARASITICS_FILE)
+if {[file exists $spef]} { read_spef $spef } else { estimate_parasitics -placement }
+
+# Constraints without port drivers, which write_timing_model would count
+# into every arc
+set ::clock_tree_built 1
+set ::timing_model 1
+source $::env(FLOW_SDC)
+
+# set_load after read_spef is timed wrongly until the parasitics are read again.
+if {[file exists $spef]} { read_spef $spef } else { estimate_parasitics -placement }
+
+write_timing_model -cell_name aligner_lane $::env(RESULTS_DIR)/aligner_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/aligner_lane.lef
+}

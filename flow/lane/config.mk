@@ -1,0 +1,49 @@
+export PLATFORM       = asap7
+export DESIGN_NAME    = aligner_lane
+
+LANE_FLOW    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(LANE_FLOW)/../..)
+COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
+
+# Synthesis
+LANE_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+            $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
+export VERILOG_FILES      = $(LANE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export CORNER             = WC
+
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/aligner_lane_func.sdc
+export SDC_FILE = $(FLOW_SDC)
+
+include $(COMMON_FLOW)/settings.mk
+
+# Floorplan
+# outline.tcl sets the outline from the synthesized area at 58% starting
+# utilization, keeping the die 2:1 (the lane is 52 um wider than high).
+# DIE_AREA and CORE_AREA here are only placeholders that it replaces.
+export LANE_WIDTH_EXCESS = 52
+export LANE_UTILIZATION  = 58
+export LANE_CORE_MARGIN  = 1.08
+export DIE_AREA  = 0 0 141.12 89.1
+export CORE_AREA = 1.08 1.08 140.04 88.02
+export PRE_FLOORPLAN_TCL  = $(LANE_FLOW)/outline.tcl
+export PDN_TCL            = $(LANE_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+
+# Pins and placement
+export MAX_ROUTING_LAYER   = M5
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PRE_IO_PLACEMENT_TCL  = $(LANE_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS         = 8
+export PLACE_DENSITY       = 0.72
+
+# Clock tree
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export CTS_PAD_CLOCKS = clk_half clk_core
+export CTS_PAD_BUFFER = BUFx4_ASAP7_75t_L

@@ -1,0 +1,96 @@
+# symbol_aligner: eight aligner_lane macros, 32 banks and the top's own logic
+export TOP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT    := $(abspath $(TOP_FLOW)/../..)
+COMMON_FLOW     := $(PROJECT_ROOT)/flow/common
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = symbol_aligner
+export DESIGN_NICKNAME = symbol_aligner
+
+# Synthesis
+# The lane is a hardened macro: its RTL stays out, and its Liberty view makes it a black box.
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES           = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export CORNER                  = WC
+
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/symbol_aligner_func.sdc
+export SDC_FILE = $(FLOW_SDC)
+
+include $(COMMON_FLOW)/settings.mk
+
+# Macro views
+# The lane's views come from its own flow; LANE_VIEWS can point elsewhere.
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow_lane/results/asap7/aligner_lane/base
+export LANE_LEF      ?= $(LANE_VIEWS)/aligner_lane.lef
+export LANE_SLOW_LIB ?= $(LANE_VIEWS)/aligner_lane_slow.lib
+export LANE_FAST_LIB ?= $(LANE_VIEWS)/aligner_lane_fast.lib
+export BANK_LEF       = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+export BANK_LIB       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(LANE_LEF) $(BANK_LEF)
+ifneq ($(wildcard $(LANE_SLOW_LIB)),)
+export ADDITIONAL_LIBS = $(LANE_SLOW_LIB) $(BANK_LIB)
+SLOW_LIB_FILES += $(LANE_SLOW_LIB) $(BANK_LIB)
+FAST_LIB_FILES += $(LANE_FAST_LIB) $(BANK_LIB)
+else
+# Before the lane has views (as in CI, which places the lane only through
+# global placement), synthesis reads the lane's RTL for its ports alone and
+# keeps it a black box. No later stage can run this way.
+export VERILOG_FILES   += $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
+export SYNTH_BLACKBOXES = aligner_lane
+export ADDITIONAL_LIBS  = $(BANK_LIB)
+SLOW_LIB_FILES += $(BANK_LIB)
+FAST_LIB_FILES += $(BANK_LIB)
+endif
+
+# Floorplan
+# Lanes in two rows of four, the bank band between them, plain channels of 12 um and a 2 um margin.
+# The die follows from the lane and bank outlines in their LEFs. Each lane's slot in the band (its width
+# plus one channel) holds two facing bank pairs and a 9.12 um gap to the next slot, and the pin channels
+# take the rest, so the gap stays a plain channel under 12 um whatever the lane's width.
+export TOP_MARGIN      = 2
+export TOP_CHANNEL     = 12
+TOP_SLOT_GAP           = 9.12
+export TOP_PIN_CHANNEL = $(shell awk -v channel=$(TOP_CHANNEL) -v gap=$(TOP_SLOT_GAP) \
+  'FNR == 1 { file++ } /^ *SIZE/ && !width[file] { width[file] = $$2 } \
+   END { printf "%.3f", (width[1] + channel - gap - 4 * width[2]) / 2 }' $(LANE_LEF) $(BANK_LEF))
+TOP_DIE := $(shell awk -v channel=$(TOP_CHANNEL) -v margin=$(TOP_MARGIN) \
+  'FNR == 1 { file++ } /^ *SIZE/ && !width[file] { width[file] = $$2; height[file] = $$4 } \
+   END { printf "%.3f %.3f", 4 * width[1] + 3 * channel + 2 * margin, \
+         2 * height[1] + 2 * height[2] + 3 * channel + 2 * margin }' $(LANE_LEF) $(BANK_LEF))
+export DIE_AREA  = 0 0 $(TOP_DIE)
+# The core stays two rows inside the die, so that the outer rails keep their vias
+export CORE_AREA = $(shell echo $(TOP_DIE) | awk '{ print 0.54, 0.54, $$1 - 0.54, $$2 - 0.54 }')
+
+# Scan flops, except the divider, the synchronizers' first stages and the clock mux selects
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export SCAN_EXCLUDE       = u_clock_reset/u_divider/* *first_stage*
+
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/channels.tcl
+# Rows keep 1 um from every macro edge, and the bank macro grid the same
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H          = M6
+export IO_PLACER_V          = M7
+export PLACE_PINS_ARGS      = -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+export MAX_ROUTING_LAYER    = M7
+
+# Placement
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/clock_root.tcl
+
+# Clock tree
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl

@@ -1,0 +1,47 @@
+# Top-level flow targets, included by the root Makefile
+TOP_WORK    ?= $(CURDIR)/build/flow_top
+TOP_THREADS ?= 4
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/symbol_aligner/base
+
+# FLOW_DONT_USE comes from the root Makefile, which includes this file
+TOP_DONT_USE = $(FLOW_DONT_USE)
+
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ARGS)
+
+.PHONY: top-synth top-netlist top-floorplan top-place top-check top-report top-congestion
+
+top-synth:
+	$(TOP_ORFS) synth
+
+# The synthesized netlist alone, which needs no lane views (CI). Read from its
+# RTL, the black-box lane keeps its parameter list, which a netlist reader
+# rejects, so the early netlist drops it.
+top-netlist:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	awk '/^ *aligner_lane #\($$/ { print "  aligner_lane"; skip = 1; next } \
+	     skip && /^ *\) / { sub(/^ *\) /, "  "); skip = 0 } !skip' \
+	  $(TOP_RESULTS)/1_2_yosys.v > $(TOP_RESULTS)/1_2_yosys_early.v
+
+top-floorplan:
+	$(TOP_ORFS) floorplan
+
+top-place:
+	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+# Pins are placed with the cells, so the check reads the placed database
+top-check: top-place
+	tests/floorplan/check_top.sh $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-report: top-place
+	$(TOP_ORFS) TOP_REPORT_DIR=$(TOP_WORK)/report run RUN_SCRIPT=$(CURDIR)/flow/top/report.tcl \
+	  RUN_LOG_NAME_STEM=report
+
+# Global routing on the placed cells, for the overflow (about 11 minutes)
+top-congestion: top-place
+	$(TOP_ORFS) TOP_REPORT_DIR=$(TOP_WORK)/report run RUN_SCRIPT=$(CURDIR)/flow/top/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion
+
+# Restart from a stage: top-clean-floorplan, top-clean-place, ...
+top-clean-%:
+	$(TOP_ORFS) clean_$*
