@@ -218,11 +218,12 @@ Insertion delay and skew
 The targets, from the ``clk_core`` pin, are an insertion delay of at most
 595 ps for ``clk_core`` and 714 ps for the divided clocks, 100 ps of skew
 within a domain, and 100 ps between ``clk_core`` and a divided clock at
-crossing flops. The trunk runs about 360 um from the corner to the root and
-240 um more to the farthest lane pin. At 35 to 43 ps per 100 um of buffered
-M7 at SS, 60 to 90 ps at the root and 180 ps inside a lane, ``clk_core`` lands
-at 480 to 570 ps. The margin is thin, so the trunk is built by script with
-sized buffers and a wide, spaced route.
+crossing flops. On the die that the lane's area gives, the trunk runs about
+450 um from the corner to the root at the centre of the band and 290 um more
+to the farthest lane's clock pin. At 35 to 43 ps per 100 um of buffered M7 at
+SS, 60 to 90 ps at the root and 180 ps inside a lane, ``clk_core`` lands at
+500 to 590 ps. The margin is thin, so the trunk is built by script with sized
+buffers and a wide, spaced route.
 
 Every sink of the three synchronous clocks, at the top and in the lanes,
 shares one arrival target of about 500 ps at SS, because flops at the centre
@@ -274,32 +275,42 @@ datapath keeps running with its configuration.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle of 488 x 244 um. Lanes 0 to 3 form the north row
-and lanes 4 to 7 the south row, each from west to east, at a pitch of 124 um
-(112 um lanes and 12 um channels), so the width is 4 x 112 + 3 x 12 + 2 x 2 =
-488 um. The bank band lies between the rows, with the north lanes' 16 banks in
-its upper row and the south lanes' in its lower row. The height is
-2 + 60 + 12 + 42 + 12 + 42 + 12 + 60 + 2 = 244 um.
+The lane's outline follows from its synthesized area, and the die from the
+lanes. Lanes 0 to 3 form the north row and lanes 4 to 7 the south row, each
+from west to east, with 12 um channels between them and a 2 um margin. The
+bank band lies between the rows, with the north lanes' 16 banks in its upper
+row and the south lanes' in its lower row, and 12 um channels between each
+lane row and its bank row and between the bank rows. With a lane of w x h um
+the die is 4w + 40 wide and 2h + 124 high (two rows of 42 um banks and three
+channels), so a 2:1 die needs w = h + 52.
 
-Each lane's four banks sit in a 124 um slot beside it. A bank is 16.72 x 42 um
-with its signal pins on one 42 um edge on M4, so banks are placed as facing
-pairs (MY and R0) around a 24 um pin channel. A pair is 16.72 + 24 + 16.72 =
-57.44 um wide, two pairs fill 114.9 um, and 9.1 um is left to the next slot.
-The top's logic lives in the 16 pin channels (1,008 um2 each). Each holds its
-pair's bank registers, read multiplexers and hold buffers. The four channels
-nearest the centre also hold the tracking loop, the AHB slave and the clock
-root with the divider. Plain channels (between lanes, between a lane row and
-its bank row, between the bank rows, and the gaps between slots) hold only
-routing and repeaters, and none is wider than 12 um.
+The lane's first synthesis gave 6,982 um2 of cells. At 58% starting
+utilization that needs a core of 12,038 um2, and with a 1.08 um core inset
+and w = h + 52 the lane is 140.832 x 88.83 um (58.1% of its 12,019 um2 core,
+on the row and site grid). The die is then 603.328 x 301.66 um. This is the
+outline that the floorplan scripts derive from the lane and bank views. It is
+larger than the plan's first estimate of 488 x 244 um, which assumed a lane
+of 27,000 cells in 112 x 60 um.
 
-A lane is 112 x 60 um at 58% starting utilization, which leaves 3,898 um2 for
-cells. Its ``rx_`` pins are on its west edge, its ``fft_`` pins on its east
+Each lane's four banks sit in its slot of the band, which is the lane's width
+plus one channel (152.832 um). A bank is 16.72 x 42 um with its signal pins
+on one 42 um edge on M4, so banks are placed as facing pairs (MY and R0)
+around a pin channel. Two pairs and a 9.12 um gap to the next slot fill the
+slot, so each pin channel is (152.832 - 9.12 - 4 x 16.72) / 2 = 38.416 um
+wide. The top's logic lives in the 16 pin channels (1,613 um2 each). Each
+holds its pair's bank registers, read multiplexers and hold buffers. The four
+channels nearest the centre also hold the tracking loop, the AHB slave and
+the clock root with the divider. Plain channels (between lanes, between a
+lane row and its bank row, between the bank rows, and the gaps between slots)
+hold only routing and repeaters, and none is wider than 12 um.
+
+A lane's ``rx_`` pins are on its west edge, its ``fft_`` pins on its east
 edge, and the ring, metric, update, configuration, clock and scan pins on the
-edge that faces the band, with the clocks at its centre. North lanes are placed
-R0 and south lanes MX, so the same edge faces the band in both rows. Lanes
-route on M2 to M5 with supply pins on M5. The top routes to M7. The ``rx_`` and
-``fft_`` nets of inner lanes cross the lanes on M6, and the AHB nets come down
-the centre channel from the north edge.
+edge that faces the band, with the clocks at its centre. North lanes are
+placed R0 and south lanes MX, so the same edge faces the band in both rows.
+Lanes route on M2 to M5 with supply pins on M5. The top routes to M7. The
+``rx_`` and ``fft_`` nets of inner lanes cross the lanes on M6, and the AHB
+nets come down the centre channel from the north edge.
 
 Power
 -----
@@ -338,14 +349,14 @@ Sizes
      - Ceiling in the limits
      - Main contents
    * - ``aligner_lane``
-     - 27,000
+     - 27,000 (62,727 at the first synthesis)
      - 54,000
      - four 16 x 16 multipliers and four squarers, 16 lags x 2 carriers x 3 accumulators, six Horner multipliers
    * - ``symbol_aligner`` own logic
-     - 17,000
+     - 17,000 (32,131 at the first synthesis)
      - 34,000
      - 8 bank controllers, loop with divider and two multipliers, 16 carrier states, AHB
    * - Whole design
-     - 233,000
+     - 233,000 (534,000 at the first synthesis)
      -
      - plus 32 banks

@@ -258,8 +258,9 @@ module aligner_lane #(
     .position           (position),
     .tap_carrier        (tap_carrier),
     .window_taps        (window_taps),
+    .replay_select_carrier (sample_carrier),
+    .replay_select_half    (sample_address[0]),
     .replay_carrier     (control_carrier),
-    .replay_half        (control_address[0]),
     .replay_pop         (control_valid && replay_pop),
     .replay_flush       (control_valid && replay_flush),
     .replay_sample      (replay_sample)

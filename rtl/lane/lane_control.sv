@@ -73,6 +73,9 @@ module lane_control #(
     CAPTURE_OPEN
   } capture_state_t;
 
+  // Configuration at the port
+  logic [1:0]            requested_enable;
+
   // Per-carrier state
   logic                  seeded [2];
   logic [12:0]           symbol_index [2];
@@ -113,18 +116,21 @@ module lane_control #(
   logic                  prefetch;
   logic                  tail_done;
 
-  // Configuration copies
+  // Configuration copies. The cfg_ ports arrive late in the cycle, so they are registered before any logic.
+  always_ff @(posedge clk_core) begin
+    requested_enable <= cfg_enable;
+    rho <= cfg_rho;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       enabled <= 2'b00;
-      rho <= 16'h8000;
     end else begin
-      enabled <= cfg_enable;
-      rho <= cfg_rho;
+      enabled <= requested_enable;
     end
   end
 
-  assign enable_change = enabled ^ cfg_enable;
+  assign enable_change = enabled ^ requested_enable;
 
   // Timing shadow, written by the loop
   always_ff @(posedge clk_half) begin

@@ -42,8 +42,9 @@ module peak_picker #(
   logic [40:0]        magnitude_real;
   logic [40:0]        magnitude_imaginary;
   logic [30:0]        magnitude_energy;
-  logic signed [49:0] weighted_high;
-  logic signed [49:0] weighted_low;
+  logic [56:0]        weight_sum;
+  logic [56:0]        weight_carry;
+  logic [56:0]        weighted_product;
 
   // Ordered stage
   logic               ordered_valid;
@@ -96,13 +97,23 @@ module peak_picker #(
     magnitude_energy <= completion_energy[40:10];
   end
 
-  split_multiplier #(.A_WIDTH(42), .B_WIDTH(16), .B_SIGNED(1'b0)) weight (
-    .clk  (clk_core),
-    .a    ({1'b0, completion_energy}),
-    .b    (rho),
-    .high (weighted_high),
-    .low  (weighted_low)
+  split_multiplier #(
+    .TERMS    (1),
+    .A_WIDTH  (41),
+    .B_WIDTH  (16),
+    .A_SIGNED (1'b0),
+    .B_SIGNED (1'b0),
+    .WIDTH    (57)
+  ) weight (
+    .clk    (clk_core),
+    .a      (completion_energy),
+    .b      (rho),
+    .addend ('0),
+    .sum    (weight_sum),
+    .carry  (weight_carry)
   );
+
+  assign weighted_product = weight_sum + weight_carry;
 
   // Larger and smaller part, weighted energy
   always_ff @(posedge clk_core) begin
@@ -116,7 +127,7 @@ module peak_picker #(
       larger <= magnitude_imaginary;
       smaller <= magnitude_real;
     end
-    weighted_energy <= 41'(((58'(weighted_high) <<< 8) + 58'(weighted_low)) >> 17);
+    weighted_energy <= 41'(weighted_product >> 17);
   end
 
   // Metric M = mag - ((RHO * E) >> 17)

@@ -2,7 +2,8 @@
 // Window words queue per carrier, and the taps of each output are shifted in by the advance of the
 // resampler position. A window read is kept only while queued and outstanding words leave room, so the
 // queue cannot overflow at any bank latency, and the data of other reads is dropped by its tag. At each
-// reload the queue is flushed and the fetch moves ahead of the new position.
+// reload the queue is flushed and the fetch moves ahead of the new position. The replay sample is read one
+// stage ahead, with the carrier of the input sample, and registered for the correlator.
 module ring_unpacker #(
   parameter int WINDOW_LEAD = 16
 ) (
@@ -33,8 +34,9 @@ module ring_unpacker #(
   input  logic                 tap_carrier,
   output logic [3:0][31:0]     window_taps,
 
+  input  logic                 replay_select_carrier,
+  input  logic                 replay_select_half,
   input  logic                 replay_carrier,
-  input  logic                 replay_half,
   input  logic                 replay_pop,
   input  logic                 replay_flush,
   output logic [31:0]          replay_sample
@@ -278,7 +280,15 @@ module ring_unpacker #(
   end
 
   assign window_taps = {taps[tap_carrier][3], taps[tap_carrier][2], taps[tap_carrier][1], taps[tap_carrier][0]};
-  assign replay_sample = replay_half ? replay_words[replay_carrier][replay_read[replay_carrier]][63:32]
-                                     : replay_words[replay_carrier][replay_read[replay_carrier]][31:0];
+
+  // Replay sample, selected a stage early with the carrier of the input sample. The read pointer of that
+  // carrier last moved with its previous sample, which is at least one stage further on.
+  always_ff @(posedge clk_core) begin
+    if (replay_select_half) begin
+      replay_sample <= replay_words[replay_select_carrier][replay_read[replay_select_carrier]][63:32];
+    end else begin
+      replay_sample <= replay_words[replay_select_carrier][replay_read[replay_select_carrier]][31:0];
+    end
+  end
 
 endmodule

@@ -169,7 +169,9 @@ def zero_flat():
     carriers[13].mode = st.MODE_SQUARE
     carriers[13].dc = 30000
     scn.add(sc.SETUP, sc.WRITE, params.carrier_register(params.TIMING_FRAC, 13), 0x800000)
-    carriers[14].tau0 = q12(-2.2)
+    # The same square wave in lane 7 sets bit 28 of E(p) >>> 10 (0x3C598620)
+    carriers[14].mode = st.MODE_SQUARE
+    carriers[14].dc = 30000
     carriers[15].tau0 = q12(2.1)
     for symbol in range(2, 7):
         state_reads(scn, symbol, range(16))
@@ -177,6 +179,9 @@ def zero_flat():
     scn.add(scn.at(4, 3100), sc.WRITE, params.ENERGY_THRESHOLD, 100000)
     scn.add(scn.at(4, 3200), sc.READ, params.ENERGY_THRESHOLD)
     status_reads(scn, 6)
+    # A threshold just under the square waves' energy holds every other carrier
+    scn.add(scn.at(6, 3000), sc.WRITE, params.ENERGY_THRESHOLD, 0x30000000)
+    state_reads(scn, 7, range(12, 16))
     return scn
 
 
@@ -208,7 +213,8 @@ def config_change():
     scn.add(scn.at(1, 3200), sc.READ, params.CONTROL, slack=700)
     status_reads(scn, 1, phase=3300)
 
-    scn.add(scn.at(2, 1500), sc.WRITE, params.CONTROL, 0x7FF3)
+    # Carrier 0 goes off alone in lane 0, before carrier 1 latches its timing
+    scn.add(scn.at(2, 1500), sc.WRITE, params.CONTROL, 0x7FF2)
     scn.add(scn.at(2, 1600), sc.READ, params.LANE_STATUS)
     scn.add(scn.at(2, 2500), sc.ALTERNATION, extra=1, data=0)
     scn.add(scn.at(2, 2600), sc.ALTERNATION, extra=6, data=1)
@@ -263,7 +269,7 @@ def write_collide():
 
 
 def reset_datapath():
-    scn = base("reset_datapath", 110, 6, gap=20)
+    scn = base("reset_datapath", 110, 8, gap=20)
     rng = random.Random(16)
     for cs in scn.stream.carriers:
         cs.tau0 = q12(rng.uniform(-2.5, 2.5))
@@ -281,6 +287,22 @@ def reset_datapath():
     for symbol in (4, 5):
         state_reads(scn, symbol, range(16))
         status_reads(scn, symbol, phase=3000)
+
+    # Late plain reset, with every register and loop state away from its reset value
+    register = params.carrier_register
+    scn.add(scn.at(6, 450), sc.WRITE, params.ENERGY_THRESHOLD, 0x00C0FFEE)
+    scn.add(scn.at(6, 450), sc.WRITE, params.KP, 0x3456)
+    scn.add(scn.at(6, 450), sc.WRITE, params.KI, 0x0123)
+    scn.add(scn.at(6, 450), sc.WRITE, register(params.TIMING_INT, 6), 300)
+    scn.add(scn.at(6, 450), sc.WRITE, register(params.OFFSET, 9), 0x00400000)
+    scn.add(scn.at(6, 650), sc.READ, params.LIMIT_STATUS)
+    scn.add(scn.at(6, 850), sc.RESET_CORE, data=sc.PLAIN, extra=2)
+    for address in (params.ENERGY_THRESHOLD, params.KI, params.LIMIT_STATUS):
+        scn.add(scn.at(6, 1150), sc.READ, address)
+    scn.add(scn.at(6, 1350), sc.WRITE, params.CONTROL, ALL)
+    scn.add(scn.at(6, 1400), sc.WRITE, params.RHO, 0xF000)
+    state_reads(scn, 7, range(16))
+    status_reads(scn, 7, phase=3000)
     return scn
 
 
@@ -415,7 +437,37 @@ def check_realign_edges(scn):
         raise SystemExit("realign_edges: not reached: " + ", ".join(missing))
 
 
-CHECKS = {"settle": check_settling, "search_edges": check_search_edges, "realign_edges": check_realign_edges}
+def check_zero_flat(scn):
+    """Past the last threshold only the square waves update, and only with bit 28 of their energy."""
+    threshold = [a.data for a in scn.actions if a.kind == sc.WRITE and a.address == params.ENERGY_THRESHOLD][-1]
+    for q in range(12, 16):
+        cs = scn.stream.carriers[q]
+        (_, _, before), (_, _, after) = loop_reads(scn, q)[-2:]
+        low = (after >> 11) & 1
+        if cs.mode != st.MODE_SQUARE:
+            if not low:
+                raise SystemExit("zero_flat: carrier %d not held by the threshold" % q)
+            continue
+        energy = (params.CP_NORMAL * 4 * cs.dc * cs.dc) >> params.RECORD_SHIFT
+        if not energy >= threshold > energy & ~(1 << 28):
+            raise SystemExit("zero_flat: carrier %d energy %08x does not need bit 28 to pass %08x"
+                             % (q, energy, threshold))
+        if low or (after >> 16) != (before >> 16) + 1:
+            raise SystemExit("zero_flat: carrier %d made no update past the threshold" % q)
+
+
+def check_config_change(scn):
+    """Carrier 1 updates at every symbol while carrier 0 beside it is switched off and on."""
+    counts = [peak >> 16 for _, _, peak in loop_reads(scn, 1)]
+    if counts != list(range(counts[0], counts[0] + len(counts))):
+        raise SystemExit("config_change: carrier 1 update counts %s" % counts)
+    controls = [a for a in scn.actions if a.kind == sc.WRITE and a.address == params.CONTROL and a.time >= 0]
+    if not any((a.data ^ b.data) & 3 == 1 for a, b in zip(controls, controls[1:])):
+        raise SystemExit("config_change: carrier 0 never changes alone in lane 0")
+
+
+CHECKS = {"settle": check_settling, "search_edges": check_search_edges, "realign_edges": check_realign_edges,
+          "zero_flat": check_zero_flat, "config_change": check_config_change}
 
 
 # Rough bus time of each action in carrier samples, from 36 samples per datapath access
