@@ -284,20 +284,21 @@ lane row and its bank row and between the bank rows. With a lane of w x h um
 the die is 4w + 40 wide and 2h + 124 high (two rows of 42 um banks and three
 channels), so a 2:1 die needs w = h + 52.
 
-The lane's first synthesis gave 6,982 um2 of cells. At 58% starting
-utilization that needs a core of 12,038 um2, and with a 1.08 um core inset
-and w = h + 52 the lane is 140.832 x 88.83 um (58.1% of its 12,019 um2 core,
-on the row and site grid). The die is then 603.328 x 301.66 um. This is the
+The lane's synthesis after its pipelining pass gives 6,577 um2 of cells. At
+58% starting utilization that needs a core of 11,340 um2, and with a 1.08 um
+core inset and w = h + 52 the lane is 137.862 x 85.86 um (57.9% of its
+11,358 um2 core, on the row and site grid). The die is then 591.448 x
+295.72 um. This is the
 outline that the floorplan scripts derive from the lane and bank views. It is
 larger than the plan's first estimate of 488 x 244 um, which assumed a lane
 of 27,000 cells in 112 x 60 um.
 
 Each lane's four banks sit in its slot of the band, which is the lane's width
-plus one channel (152.832 um). A bank is 16.72 x 42 um with its signal pins
+plus one channel (149.862 um). A bank is 16.72 x 42 um with its signal pins
 on one 42 um edge on M4, so banks are placed as facing pairs (MY and R0)
 around a pin channel. Two pairs and a 9.12 um gap to the next slot fill the
-slot, so each pin channel is (152.832 - 9.12 - 4 x 16.72) / 2 = 38.416 um
-wide. The top's logic lives in the 16 pin channels (1,613 um2 each). Each
+slot, so each pin channel is (149.862 - 9.12 - 4 x 16.72) / 2 = 36.931 um
+wide. The top's logic lives in the 16 pin channels (1,551 um2 each). Each
 holds its pair's bank registers, read multiplexers and hold buffers. The four
 channels nearest the centre also hold the tracking loop, the AHB slave and
 the clock root with the divider. Plain channels (between lanes, between a
@@ -332,8 +333,10 @@ Scan
 
 Every functional flop is a scan flop (SDFH, swapped by an odb script after
 floorplan) except the divider, the synchronizers' first stages and the clock
-mux selects. A lane holds about 6,000 flops in eight chains, and the top four
-chains of its own, each at most 1,000 flops. Every lane chain reaches its own
+mux selects. The plan gave a lane about 6,000 flops in eight chains, and the
+top four chains of its own, each at most 1,000 flops. The lane now holds
+8,242 flops, so its eight chains carry up to 1,031 each. That miss is listed
+as pending until the lane gets a ninth chain or loses flops. Every lane chain reaches its own
 top pins, so the top has 68 chains. Clock gates take ``scan_en`` on their test
 enable. Chains are stitched by placement, with a lockup latch where a chain
 crosses clock trees.
@@ -349,14 +352,14 @@ Sizes
      - Ceiling in the limits
      - Main contents
    * - ``aligner_lane``
-     - 27,000 (62,727 at the first synthesis)
+     - 27,000 (55,445 at synthesis)
      - 54,000
      - four 16 x 16 multipliers and four squarers, 16 lags x 2 carriers x 3 accumulators, six Horner multipliers
    * - ``symbol_aligner`` own logic
-     - 17,000 (32,131 at the first synthesis)
+     - 17,000 (32,131 at synthesis)
      - 34,000
      - 8 bank controllers, loop with divider and two multipliers, 16 carrier states, AHB
    * - Whole design
-     - 233,000 (534,000 at the first synthesis)
+     - 233,000 (476,000 at synthesis)
      -
      - plus 32 banks

@@ -35,6 +35,15 @@ count are given once the stage that makes them has run.
      - not run
      - not run
      - 8,064
+   * - lane-place-2
+     - lane
+     - detailed placement
+     - -50 (functional -13)
+     - -9,987
+     - not run
+     - not run
+     - not run
+     - 7,284
    * - top-place-1
      - top
      - global placement and repair_design

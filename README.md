@@ -16,23 +16,37 @@ The design is **not signed off**. The table shows where it stands.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps) | lane placed: WNS -263 ps; top trial placement: clk_quarter -1,143 ps | lane-place-1, top-place-1 |
+| Clock, SS 0.63 V 100 C | 1.0625 GHz (941 ps) | lane placed: WNS -50 ps, functional paths -13 ps; top trial placement: clk_quarter -1,143 ps | lane-place-2, top-place-1 |
 | Throughput | 1 sample per lane per clk_core cycle | 1.000000 | bench `+test=workload` |
 | Setup / hold uncertainty | 30, 55, 110, 120 ps / 10 ps | in the SDC of both levels | `signoff run --early` |
 | Insertion delay from the corner pin | 595 ps core, 714 ps divided | not measured, no clock tree yet | |
 | Skew in a domain, core to divided | 100 ps, 100 ps | not measured, no clock tree yet | |
-| Lane starting utilization | 58% | 57.5% | lane-place-1 |
+| Lane starting utilization | 58% | 57.9% | CI floorplan check at commit f24c79d |
 | Top plain channels | at most 12 um | 12.0 um, with the plan's lane outline | top-place-1 |
 | SLVT share | at most 25% of cells | lane 0% at synthesis, top 16.4% | lane-synth-1, top-place-1 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | not analysed | |
-| Lane cells (estimate) | about 27,000 | 62,727 at synthesis | lane-synth-1 |
+| Lane cells (estimate) | about 27,000 | 55,445 at synthesis | lane-place-2 |
 | Top's own cells (estimate) | about 17,000 | 32,131 at synthesis | CI netlist |
 | SRAM banks | 32 | 32 | |
 
-The lane is more than twice the plan's estimate, so its outline follows from
-its synthesized area at 58% (141.12 x 89.1 um), and the die from that outline
-(604.48 x 302.2 um, 2:1). The top has only been placed with a placeholder of
+The lane is about twice the plan's estimate, so its outline follows from its
+synthesized area at 58% (137.862 x 85.86 um), and the die from that outline
+(591.448 x 295.72 um, 2:1). The lane's eight scan chains hold up to 1,031
+flops against the limit of 1,000. The top has only been placed with a placeholder of
 the plan's 112 x 60 um lane so far. Open items stand in `signoff/pending`.
+
+## Status
+
+The RTL of both levels is complete at full size and passes its twelve bench
+runs against the reference model, the lane-alone throughput test at 8, 16 and
+32 lags, the four-state divider and reset checks, and early sign-off of the
+constraints at both levels. The lane has been placed with its scan chains.
+The top has been placed only with a placeholder of the plan's lane outline.
+The clock trees, routing, GDS, the hand-off views and a whole `signoff run`
+have not been run at either level, so the insertion delay, skew, IR drop and
+every layout check are still open. The mutation bars are missed narrowly at
+both levels (83% and 80% of 30, against 85%), and the lane's scan chains are
+31 flops over their limit. These misses are listed in `signoff/pending`.
 
 ## Documents
 
