@@ -24,9 +24,9 @@ step() {
 }
 
 # Lane through global placement, and the top's synthesis, in the background
-make lane-global-place NUM_CORES=4 > "$out/lane_flow.log" 2>&1 &
+make lane-global-place NUM_CORES=4 > "$out/lane_flow_run.log" 2>&1 &
 lane_flow=$!
-make top-netlist TOP_THREADS=2 > "$out/top_synth.log" 2>&1 &
+make top-netlist TOP_THREADS=2 > "$out/top_netlist_run.log" 2>&1 &
 top_synth=$!
 
 # Specification limits
