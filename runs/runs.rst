@@ -44,6 +44,15 @@ count are given once the stage that makes them has run.
      - not run
      - not run
      - 7,284
+   * - lane-cts-1
+     - lane
+     - global route
+     - +0.006 (clock tree -3.4)
+     - -5.7 at the clock tree
+     - +5.0 at global route
+     - none
+     - detailed route stopped with 2
+     - 68.1% utilization
    * - top-place-1
      - top
      - global placement and repair_design
