@@ -33,9 +33,9 @@ set half_outside [at_mean_arrival clk_half]
 # The top gives the deframer 380 ps. Lane 3's rx_ nets then cross three
 # lanes and channels (450 um) on M6 with a repeater in each channel, which
 # took 240 to 280 ps at SS on the placed top, and the lane's carrier check
-# behind its rx_ pins needs about 310 ps, so the two share what is left.
+# behind its rx_ pins needs about 230 ps, so the two share what is left.
 set rx_ports [get_ports {rx_*}]
-set_input_delay {*}$core_outside -max 600 $rx_ports
+set_input_delay {*}$core_outside -max 630 $rx_ports
 set_input_delay {*}$core_outside -min 0 $rx_ports
 
 # FFT output, clk_core

@@ -66,7 +66,7 @@ argument.
      - Floorplan and scan check in CI, and the scan shift simulation.
    * - The ``clk_core`` insertion estimate with LVT buffers on M7 is 530 to 570 ps against 595 ps.
      - moderate
-     - Not met. The trunk is still the tree builder's, about 260 ps to the root at SS, and the lanes' registers see ``clk_core`` at about 873 ps (run top-cts-2). A trunk with a BUFx12 every 45 um was slower, so the scripted trunk needs larger buffers at a wider spacing.
+     - Not met. The trunk is still the tree builder's, about 260 ps to the root at SS, and the lanes' registers see ``clk_core`` at about 873 ps (run top-cts-2). A trunk with a BUFx12 every 45 um was slower. A trunk with a BUFx16f every 70 um along the south margin, the channel between the first two south lanes and the channel between the bank rows reached the core mux at 223 ps with placement parasitics, against 214 ps for the unbuffered net in the same estimate, so it was not taken into the build (top-grt-3). The larger part of the latency lies after the root: about 240 ps from the mux to the lane pins, 100 ps more on the ``clk_half`` side, and 240 to 260 ps inside a lane.
      - Insertion-delay report from the corner pin at every corner.
    * - With the slow and fast corners in one timing session, a divided clock's late source latency at the fast corner carries the slow corner's delays, and no common path credit applies between clocks, so hold checks between ``clk_core`` and the divided clocks lost about 170 ps and the top's hold repair never converged.
      - serious
@@ -82,24 +82,24 @@ argument.
      - Run top-place-2: 864 repeaters on all 432 crossing nets, placed ``clk_core`` WNS from -403 to -48 ps. Sign-off timing of the routed top is still to come.
    * - Across three lanes an ``rx_`` net takes 240 to 280 ps and an ``fft_`` net 270 to 290 ps at SS, while the lane's carrier check behind its ``rx_`` pins needs about 310 ps and an ``fft_`` flop about 190 ps to its pin. That is more than the 531 and 491 ps that the top's budgets leave.
      - serious
-     - Not fixed. The lane's budgets now leave the top 220 and 280 ps of wire, so the ``rx_`` share is still 20 to 60 ps short. The carrier check is to move behind a plain input register, or the lane's input logic is to be placed at its west edge.
-     - Run top-place-2 (placed top and the lane's clock tree stage), and sign-off timing of both levels.
+     - Not fixed. The lane's port buffers now stand beside their pins, which took the pin load from 23 to 2.5 fF, and the lane takes 630 ps of input delay, leaving the top 250 ps of wire. The lane then misses by 27 ps, because the carrier check's registers stand about 100 um from the pins and see the clock 30 to 50 ps early. They are to be placed at the west edge or given a later clock leaf.
+     - Runs lane-route-3 and lane-signoff-3 (-27 ps on ``rx_carrier``), and sign-off timing of the top.
    * - The lane's outline follows its synthesized area, so the RTL of fac9b73 shrank it by one site column and one row (137.592 x 85.59 um against 137.862 x 85.86) and moved its pins. The top of top-route-2 was built on the earlier lane's view, so its wires miss the final lane's pins.
      - serious
-     - Not fixed. The lane's outline and pin positions are to be fixed in the floorplan before RTL freeze, and both levels built again on them.
-     - Top sign-off of top-route-2 (macros, lvs), and the next build of both levels.
+     - The lane's outline is a constant of its floorplan (137.862 x 85.86 um). Its pins are still placed by the pin placer from the placement, so a lane built again with other settings has to be followed by the top.
+     - Runs lane-route-3 and top-route-3, built in that order; the top's sign-off (macros, lvs).
    * - Cells that the top's hook scripts add after the floorplan (channel repeaters, lane clock drivers and pads) get no supply connection, because nothing runs global_connect after them.
      - serious
-     - Not fixed. The hooks are to end with global_connect.
-     - Top sign-off of top-route-2 (grid): 1,728 supply pins on no net.
+     - The hooks that add cells (the channel repeaters and the tree stage's drivers and pads) run global_connect after their edits.
+     - Top sign-off of top-route-2 (grid): 1,728 supply pins on no net. Top sign-off of top-route-3 (grid).
    * - Default global routing takes nets that cross lanes near a lane's edge along the die margin on M2, at about 150 ps a crossing instead of 66 on M6.
      - serious
      - The top routes the worst tenth of its nets by resistance.
      - Run top-route-2: WNS before repair from -326 to -181 ps, the worst ``rx_`` wire from 457 to 240 ps.
    * - The lane and register branches of ``clk_core`` are matched at the clock tree stage with placement parasitics. With global-route parasitics the lanes' pins came about 100 ps earlier and the register branch, from which the port budgets count, up to 95 ps later, so the ``rx_`` paths lose that skew.
      - serious
-     - Not fixed. The branches are to be matched again after global routing, with its parasitics, before the repair.
-     - Run top-route-2: -129 ps on ``rx_`` paths after the global-route repair.
+     - After the global route's design repair, each register branch loses or gains pads until its mean meets the lanes' registers again with the global routes' parasitics.
+     - Run top-route-2: -129 ps on ``rx_`` paths after the global-route repair. Runs top-grt-3 and top-route-3: the branches before and after the match.
    * - The tree builder's last buffers on the lane branches reach two lanes over one long wire, so the far lanes' clock pins see about 230 ps of slew at SS and the lanes' internal latency grows with it.
      - moderate
      - A BUFx6f in the channel beside each lane clock pin, added after the tree, and the early pins of each clock padded to the latest. A driver placed before the tree moved the lane pins 70 ps later and was dropped (run top-cts-2).
@@ -124,6 +124,14 @@ argument.
      - moderate
      - A closed capture is handed to the tail 512 samples after it closes. At the largest step (-448) the earlier tail ends 160 samples after the close, so its record goes out with its own timing before the handover. An unexpected ``rx_sop`` in those 512 samples does not abandon the closed capture.
      - ``realign_edges``: after the clamps, steps from +200 to -448 between two latches on every carrier, and each capture updates the loop. On the carrier with the -448 step an extra ``rx_sop`` comes about 230 samples after the close, and the capture's record still goes out.
+   * - In mode shift the bus registers and the quarter registers that take their data are both on ``scan_clk``, through branches about 450 ps apart, so their functional paths miss hold by up to 421 ps at SS, while in mode func they are an asynchronous crossing without a hold check.
+     - serious
+     - The top's hold repair runs in mode shift too, at both corners in one session, since that mode has no divided clock.
+     - Runs top-grt-3 (-433 to +21.6 ps with 344 buffers) and top-route-3, and the top's sign-off hold in mode shift.
+   * - The placer drives the lane's scan enable to 111 ``SE`` pins of the correlator from one BUFx24. Routed, the far pins see up to 473 ps of slew at FF and the setup check at SS misses by 67 ps. A slew margin of 20% in the repair did not help, because no fanout limit made it split the net.
+     - serious
+     - Not fixed. A maximum fanout is to go into the lane's SDC.
+     - Runs lane-route-3 and lane-signoff-3 (slack and electrical).
    * - The top's own logic holds 5,611 scan flops, so its four chains carry 1,403 each, and the lane's 8,242 flops give 1,031 in each of its eight chains, against 1,000.
      - moderate
      - Not fixed. More chains need more scan ports than the 68 of the interface, which is a change of the architecture.

@@ -282,11 +282,14 @@ to the farthest lane. Lane 3's ``rx_`` nets and lane 0's ``fft_`` nets cross
 three lanes and three channels, about 450 um, with a repeater in each channel
 and a port buffer beside the die edge. On the placed top (run top-place-2) a
 crossing took about 66 ps at SS, an ``rx_`` net 240 to 280 ps from its port to
-its lane pin, and an ``fft_`` net 270 to 290 ps the other way. Inside the lane
-the carrier check behind the ``rx_`` pins needs about 310 ps before its
-registers, and an ``fft_`` flop about 190 ps to its pin. Neither side then
-fits the 531 and 491 ps that the top's budgets leave, so we split what is
-left as below, and the top's share stays short of what it measured.
+its lane pin, and an ``fft_`` net 270 to 290 ps the other way.
+
+Inside the lane, the ``rx_`` port buffers first stood up to 120 um from
+their pins, so the top's driver saw about 23 fF at a lane pin, and the
+carrier check behind them needed about 310 ps before its registers. The
+lane's port buffers now stand beside their pins, as the top's do, and the
+lane takes 630 ps of input delay. An ``fft_`` flop needs about 190 ps to its
+pin.
 
 .. list-table:: ``clk_core`` port budgets, from the mean arrival
    :header-rows: 1
@@ -298,9 +301,9 @@ left as below, and the top's share stays short of what it measured.
      - Left inside the lane
    * - ``rx_`` (input delay)
      - 380 ps
-     - 220 ps
-     - 600 ps
-     - 311 ps to the first flop
+     - 250 ps
+     - 630 ps
+     - 281 ps to the first flop
    * - ``fft_`` (output delay)
      - 420 ps
      - 280 ps
@@ -340,29 +343,28 @@ datapath keeps running with its configuration.
 Floorplan
 ---------
 
-The lane's outline follows from its synthesized area, and the die from the
-lanes. Lanes 0 to 3 form the north row and lanes 4 to 7 the south row, each
-from west to east, with 12 um channels between them and a 2 um margin. The
-bank band lies between the rows, with the north lanes' 16 banks in its upper
-row and the south lanes' in its lower row, and 12 um channels between each
-lane row and its bank row and between the bank rows. With a lane of w x h um
-the die is 4w + 40 wide and 2h + 124 high (two rows of 42 um banks and three
-channels), so a 2:1 die needs w = h + 52.
+The lane's outline was derived from its synthesized area and is now held
+fixed, and the die follows from the lanes. Lanes 0 to 3 form the north row
+and lanes 4 to 7 the south row, each from west to east, with 12 um channels
+between them and a 2 um margin. The bank band lies between the rows, with the
+north lanes' 16 banks in its upper row and the south lanes' in its lower row,
+and 12 um channels between each lane row and its bank row and between the
+bank rows. With a lane of w x h um the die is 4w + 40 wide and 2h + 124 high
+(two rows of 42 um banks and three channels), so a 2:1 die needs w = h + 52.
 
-The lane's synthesis after its pipelining pass gives 6,577 um2 of cells. At
+The lane's synthesis after its pipelining pass gave 6,577 um2 of cells. At
 58% starting utilization that needs a core of 11,340 um2, and with a 1.08 um
 core inset and w = h + 52 the lane is 137.862 x 85.86 um (57.9% of its
 11,358 um2 core, on the row and site grid). The die is then 591.448 x
-295.72 um. This is the
-outline that the floorplan scripts derive from the lane and bank views. It is
-larger than the plan's first estimate of 488 x 244 um, which assumed a lane
-of 27,000 cells in 112 x 60 um.
+295.72 um. This is larger than the plan's first estimate of 488 x 244 um,
+which assumed a lane of 27,000 cells in 112 x 60 um.
 
-Because the outline follows the synthesized area, a change of the lane's RTL
-can move it by a step of the row and site grid. The lane of run lane-route-2
-synthesized at 6,562 um2 and came out at 137.592 x 85.59 um, which moves its
-pins and the die. The outline is to be fixed at RTL freeze and held by the
-floorplan from then on.
+The lane's floorplan sets this outline as a constant (``LANE_OUTLINE``), so
+later RTL changes do not move the lane's pins or the die. Earlier the outline
+followed the synthesized area, and a lane synthesized at 6,562 um2 came out
+at 137.592 x 85.59 um (run lane-route-2), which broke the top's LVS against
+it. The floorplan check still holds the starting utilization between 57% and
+59%.
 
 Each lane's four banks sit in its slot of the band, which is the lane's width
 plus one channel (149.862 um). A bank is 16.72 x 42 um with its signal pins

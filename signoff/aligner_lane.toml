@@ -25,11 +25,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Deframer input: the top's 380 ps plus up to 220 ps of wire across three lanes
+# Deframer input: the top's 380 ps plus up to 250 ps of wire across three lanes
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.63]
 
 # FFT output: the top's 420 ps plus up to 280 ps of wire across three lanes
 [[timing.port]]

@@ -9,6 +9,11 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES     = $(TC_NLDM_LIB_FILES)
 export HOLD_SLACK_MARGIN = 20
 
+# Repair
+# On the routed lane, nets that the placer had buffered to 115 loads came out
+# up to 10% over the 320 ps slew limit, so repair aims 20% below it.
+export SLEW_MARGIN = 20
+
 # Parasitics
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/rc.tcl
 

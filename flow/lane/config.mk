@@ -23,14 +23,13 @@ export SDC_FILE = $(FLOW_SDC)
 include $(COMMON_FLOW)/settings.mk
 
 # Floorplan
-# outline.tcl sets the outline from the synthesized area at 58% starting
-# utilization, keeping the die 2:1 (the lane is 52 um wider than high).
-# DIE_AREA and CORE_AREA here are only placeholders that it replaces.
-export LANE_WIDTH_EXCESS = 52
-export LANE_UTILIZATION  = 58
-export LANE_CORE_MARGIN  = 1.08
-export DIE_AREA  = 0 0 141.12 89.1
-export CORE_AREA = 1.08 1.08 140.04 88.02
+# The outline is fixed (see the plan, Floorplan). outline.tcl sets it and
+# prints the starting utilization; DIE_AREA and CORE_AREA here are only
+# placeholders that it replaces.
+export LANE_OUTLINE     = 137.862 85.86
+export LANE_CORE_MARGIN = 1.08
+export DIE_AREA  = 0 0 137.862 85.86
+export CORE_AREA = 1.08 1.08 136.782 84.78
 export PRE_FLOORPLAN_TCL  = $(LANE_FLOW)/outline.tcl
 export PDN_TCL            = $(LANE_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
@@ -40,7 +39,7 @@ export MAX_ROUTING_LAYER   = M5
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export PRE_IO_PLACEMENT_TCL  = $(LANE_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_place.tcl
 export SCAN_CHAINS         = 8
 export PLACE_DENSITY       = 0.72
 # The placer's own pick for port buffers is HB3xp67, which took 115 ps to

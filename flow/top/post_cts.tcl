@@ -7,104 +7,13 @@
 # other, because each lane balances clk_half to clk_core at its pins.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set ::clock_estimate -placement
+estimate_parasitics $::clock_estimate
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set pad_cell BUFx4_ASAP7_75t_L
-
-# Lane latency from the pin to its registers, from the view's
-# max_clock_tree_path and min_clock_tree_path, midway between the two
-proc lane_latency {pin} {
-  set file [open $::env(LANE_SLOW_LIB)]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$pin\")" $text]
-  if {$start < 0} { error "post_cts: no pin $pin in $::env(LANE_SLOW_LIB)" }
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  set body [string range $text $start $end]
-  set late {}
-  set early {}
-  foreach chunk [split [string map {"timing()" \x01} $body] \x01] {
-    set values [lmap {- value} [regexp -all -inline {values\("([-0-9.eE]+)"\)} $chunk] { set value }]
-    if {[string match *max_clock_tree_path* $chunk]} { lappend late {*}$values }
-    if {[string match *min_clock_tree_path* $chunk]} { lappend early {*}$values }
-  }
-  if {![llength $late] || ![llength $early]} { error "post_cts: $pin has no clock tree path in the lane view" }
-  return [expr {([tcl::mathfunc::max {*}$late] + [tcl::mathfunc::min {*}$early]) / 2.0}]
-}
-
-# Clock sinks below a net, through buffers, inverters and clock gates
-proc tree_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
-      } else {
-        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $sinks
-}
-
-# Mean latency of the rising edge at the slow corner, in ps
-proc mean_latency {pins} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-      if {[dict exists $corners slow]} {
-        set total [expr {$total + [dict get $corners slow]}]
-        incr count
-      }
-    }
-  }
-  if {!$count} { error "post_cts: no clock arrival at [llength $pins] sinks" }
-  return [expr {$total / $count * 1e12}]
-}
-
-# Pad a branch at its root net until its sinks' mean reaches the target
-proc branch_net {split} {
-  set inst [[ord::get_db_block] findInst $split]
-  if {$inst eq "NULL"} { error "post_cts: no clock split $split" }
-  return [[$inst findITerm Y] getNet]
-}
-
-proc pad_branch {name net target} {
-  upvar block block micron micron pad_cell pad_cell
-  set net_name [$net getName]
-  set sinks [tree_sinks $net]
-  set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-  set location [lmap value [[$driver getInst] getLocation] { expr {double($value) / $micron} }]
-  # One buffer first to learn its delay, then as many as the gap needs,
-  # because each timing update takes about a minute at this size
-  set step 20.0
-  set count 1
-  set pad 0
-  while {$pad < 40} {
-    set now [mean_latency $sinks]
-    puts [format "post_cts: %s, %d sinks at %.1f ps, target %.1f ps" $name [llength $sinks] $now $target]
-    if {$now > $target - $step / 2} break
-    for {set added 0} {$added < $count} {incr added} {
-      insert_buffer -buffer_cell $pad_cell -net $net_name -location $location -buffer_name clock_pad_${name}_$pad
-      incr pad
-    }
-    estimate_parasitics -placement
-    set step [expr {max(5.0, ([mean_latency $sinks] - $now) / $count)}]
-    set count [expr {max(1, int(($target - $now) / $step - $count - 0.5))}]
-  }
-  return [mean_latency $sinks]
-}
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Ungated leaves to the clock gates
 # A clock gate adds its own delay and a tree of its own, so the registers fed
@@ -169,7 +78,7 @@ proc balance_gates {name net} {
       }
     }
     if {![dict size $counts]} break
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_estimate
     dict for {leaf count} $counts {
       set pins [lmap sink [dict get $leaves $leaf] { lindex $sink 0 }]
       set gained [expr {[mean_latency $pins] - [dict get $before $leaf]}]
@@ -213,7 +122,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$drivers != 16} { error "post_cts: $drivers lane clock drivers, not 16" }
-estimate_parasitics -placement
+estimate_parasitics $::clock_estimate
 puts "post_cts: $drivers lane clock pin drivers"
 
 # Lane pins of one clock to the latest of them
@@ -251,7 +160,7 @@ foreach pin {clk_core clk_half} {
     puts [format "post_cts: %s lane pins from %.1f to %.1f ps, %d pads" $pin \
       [tcl::mathfunc::min {*}[dict values $arrivals]] $latest [tcl::mathop::+ 0 {*}[dict values $counts]]]
     if {![dict size $counts]} break
-    estimate_parasitics -placement
+    estimate_parasitics $::clock_estimate
     dict for {lane count} $counts {
       set gained [expr {[mean_latency [list [lindex [dict get $lane_pins $lane] 0]]] - [dict get $arrivals $lane]}]
       dict set steps $lane [expr {max(5.0, $gained / $count)}]

@@ -10,6 +10,62 @@ global_route -start_incremental
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Clock branches against the global routes
+# The register branches were padded at the tree step against placement
+# parasitics. Routed, the lanes' branches came out faster, and the top's
+# registers saw the clock up to 130 ps after the lanes' registers, so the
+# port budgets counted from too late an edge (run top-route-2). Each
+# register branch loses or gains pads until it meets the lanes again.
+source /opt/signoff/sdc.tcl
+set ::clock_estimate -global_routing
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set pad_cell BUFx4_ASAP7_75t_L
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+set core_lanes [mean_latency [tree_sinks [branch_net clock_split_core_lanes]]]
+set half_lanes [mean_latency [tree_sinks [branch_net clock_split_half_lanes]]]
+set core_target [expr {$core_lanes + [lane_latency clk_core]}]
+set half_target [expr {$half_lanes + [lane_latency clk_half]}]
+puts [format "post_grt: lane pins at %.1f ps (clk_core) and %.1f ps (clk_half)" $core_lanes $half_lanes]
+
+set branches [list \
+  root_registers    [branch_net clock_split_root_registers] $core_target \
+  core_registers    [branch_net clock_split_core_registers] $core_target \
+  half_registers    [branch_net clock_split_half_registers] $half_target \
+  quarter_registers [[[$block findInst u_clock_reset/u_quarter_mux/u_cell] findITerm Y] getNet] $half_target]
+set changes {}
+foreach {name net target} $branches {
+  set sinks [tree_sinks $net]
+  set now [mean_latency $sinks]
+  set step [pad_delay $name]
+  set count [expr {int(round(($now - $target) / $step))}]
+  puts [format "post_grt: %s, %d sinks at %.1f ps, target %.1f ps, %.1f ps a pad, %+d pads" \
+    $name [llength $sinks] $now $target $step [expr {-$count}]]
+  lappend changes $name $net $count $sinks
+}
+
+global_route -start_incremental
+foreach {name net count sinks} $changes {
+  if {$count > 0} {
+    remove_pads $name $count
+  } elseif {$count < 0} {
+    set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set location [lmap value [[$driver getInst] getLocation] { expr {double($value) / $micron} }]
+    for {set pad 0} {$pad < -$count} {incr pad} {
+      insert_buffer -buffer_cell $pad_cell -net [$net getName] -location $location -buffer_name clock_pad_${name}_grt$pad
+    }
+  }
+}
+global_connect
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock.rpt
+
+estimate_parasitics -global_routing
+foreach {name net count sinks} $changes {
+  puts [format "post_grt: %s now at %.1f ps" $name [mean_latency $sinks]]
+}
+
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
@@ -20,3 +76,11 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# Clock branches after the repair
+set core_lanes [mean_latency [tree_sinks [branch_net clock_split_core_lanes]]]
+set half_lanes [mean_latency [tree_sinks [branch_net clock_split_half_lanes]]]
+puts [format "post_grt: after repair, lane pins at %.1f ps (clk_core) and %.1f ps (clk_half)" $core_lanes $half_lanes]
+foreach {name net count sinks} $changes {
+  puts [format "post_grt: after repair, %s at %.1f ps" $name [mean_latency $sinks]]
+}

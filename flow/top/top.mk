@@ -30,15 +30,18 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) place
 
-# Hold is repaired at the fast corner alone after the tree (hold.tcl)
-TOP_HOLD = $(TOP_ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl
+# Hold is repaired after the tree (hold.tcl): mode func at the fast corner
+# alone, then mode shift at both corners
+TOP_HOLD = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/hold.tcl
 
 top-cts: top-place
 	$(TOP_ORFS) cts
-	test $(TOP_RESULTS)/4_2_hold.odb -nt $(TOP_RESULTS)/4_1_cts.odb || { \
-	  $(TOP_HOLD) RUN_LOG_NAME_STEM=4_2_hold HOLD_STAGE_IN=4_1_cts HOLD_STAGE_SDC=4_cts \
-	    HOLD_STAGE_OUT=4_2_hold && \
-	  cp $(TOP_RESULTS)/4_2_hold.odb $(TOP_RESULTS)/4_cts.odb; }
+	test $(TOP_RESULTS)/4_3_hold.odb -nt $(TOP_RESULTS)/4_1_cts.odb || { \
+	  $(TOP_HOLD) CORNERS=fast RUN_LOG_NAME_STEM=4_2_hold HOLD_STAGE_IN=4_1_cts HOLD_STAGE_OUT=4_2_hold \
+	    HOLD_MODE_SDC=$(CURDIR)/constraints/symbol_aligner_func.sdc && \
+	  $(TOP_HOLD) RUN_LOG_NAME_STEM=4_3_hold HOLD_STAGE_IN=4_2_hold HOLD_STAGE_OUT=4_3_hold \
+	    HOLD_MODE_SDC=$(CURDIR)/constraints/symbol_aligner_shift.sdc && \
+	  cp $(TOP_RESULTS)/4_3_hold.odb $(TOP_RESULTS)/4_cts.odb; }
 
 top-grt: top-cts
 	$(TOP_ORFS) grt

@@ -1,0 +1,127 @@
+# Clock branch measurement and padding, shared by post_cts.tcl and post_grt.tcl
+# Lane latency from the pin to its registers, from the view's
+# max_clock_tree_path and min_clock_tree_path, midway between the two
+proc lane_latency {pin} {
+  set file [open $::env(LANE_SLOW_LIB)]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { error "clock_balance: no pin $pin in $::env(LANE_SLOW_LIB)" }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start $end]
+  set late {}
+  set early {}
+  foreach chunk [split [string map {"timing()" \x01} $body] \x01] {
+    set values [lmap {- value} [regexp -all -inline {values\("([-0-9.eE]+)"\)} $chunk] { set value }]
+    if {[string match *max_clock_tree_path* $chunk]} { lappend late {*}$values }
+    if {[string match *min_clock_tree_path* $chunk]} { lappend early {*}$values }
+  }
+  if {![llength $late] || ![llength $early]} { error "clock_balance: $pin has no clock tree path in the lane view" }
+  return [expr {([tcl::mathfunc::max {*}$late] + [tcl::mathfunc::min {*}$early]) / 2.0}]
+}
+
+# Clock sinks below a net, through buffers, inverters and clock gates
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } else {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean latency of the rising edge at the slow corner, in ps
+proc mean_latency {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      if {[dict exists $corners slow]} {
+        set total [expr {$total + [dict get $corners slow]}]
+        incr count
+      }
+    }
+  }
+  if {!$count} { error "clock_balance: no clock arrival at [llength $pins] sinks" }
+  return [expr {$total / $count * 1e12}]
+}
+
+# Pad a branch at its root net until its sinks' mean reaches the target
+proc branch_net {split} {
+  set inst [[ord::get_db_block] findInst $split]
+  if {$inst eq "NULL"} { error "clock_balance: no clock split $split" }
+  return [[$inst findITerm Y] getNet]
+}
+
+proc pad_branch {name net target} {
+  upvar block block micron micron pad_cell pad_cell
+  set net_name [$net getName]
+  set sinks [tree_sinks $net]
+  set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+  set location [lmap value [[$driver getInst] getLocation] { expr {double($value) / $micron} }]
+  # One buffer first to learn its delay, then as many as the gap needs,
+  # because each timing update takes about a minute at this size
+  set step 20.0
+  set count 1
+  set pad 0
+  while {$pad < 40} {
+    set now [mean_latency $sinks]
+    puts [format "clock_balance: %s, %d sinks at %.1f ps, target %.1f ps" $name [llength $sinks] $now $target]
+    if {$now > $target - $step / 2} break
+    for {set added 0} {$added < $count} {incr added} {
+      insert_buffer -buffer_cell $pad_cell -net $net_name -location $location -buffer_name clock_pad_${name}_$pad
+      incr pad
+    }
+    estimate_parasitics $::clock_estimate
+    set step [expr {max(5.0, ([mean_latency $sinks] - $now) / $count)}]
+    set count [expr {max(1, int(($target - $now) / $step - $count - 0.5))}]
+  }
+  return [mean_latency $sinks]
+}
+
+
+# Take pads out of a branch, keeping the nets on the sinks' side
+proc remove_pads {name count} {
+  set block [ord::get_db_block]
+  set pads {}
+  foreach inst [$block getInsts] {
+    if {[string match "*clock_pad_${name}_*" [$inst getName]]} { lappend pads $inst }
+  }
+  if {[llength $pads] < $count} { error "clock_balance: $count pads to remove from $name, which has [llength $pads]" }
+  foreach pad [lrange [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pads] 0 $count-1] {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    set drivers [lmap iterm [$input getITerms] { if {[$iterm getInst] eq $pad} continue; set iterm }]
+    if {[llength $drivers] != 1 || ![[lindex $drivers 0] isOutputSignal] || [llength [$input getBTerms]]} {
+      error "clock_balance: [$pad getName] is not driven by one cell alone"
+    }
+    odb::dbInst_destroy $pad
+    [lindex $drivers 0] disconnect
+    [lindex $drivers 0] connect $output
+    odb::dbNet_destroy $input
+  }
+}
+
+# Clock delay of one pad of a branch
+proc pad_delay {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "*clock_pad_${name}_*" [$inst getName]]} {
+      set pad [$inst getName]
+      return [expr {[mean_latency [get_pins $pad/Y]] - [mean_latency [get_pins $pad/A]]}]
+    }
+  }
+  error "clock_balance: $name has no pads"
+}
