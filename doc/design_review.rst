@@ -128,9 +128,17 @@ argument.
      - serious
      - The top's hold repair runs in mode shift too, at both corners in one session, since that mode has no divided clock.
      - Runs top-grt-3 (-433 to +21.6 ps with 344 buffers) and top-route-3, and the top's sign-off hold in mode shift.
+   * - The divider's phase flag stays on the trunk, about 600 ps before the padded quarter branch, so the hold repair in mode func put 1.3 ns of delay cells between it and the quarter reset register, and in mode shift that path then misses its 941 ps bound by 449 ps.
+     - serious
+     - Not fixed. The pads that hold the register branches to the lanes' arrival make the skew, so the fix lies in a faster tree to the lanes.
+     - Top sign-off of top-route-3 (slack, mode shift).
+   * - Every bench run on the top's synthesized and final netlists fails: bus accesses to the datapath registers are never answered, while the RTL bench passes and the netlists are equivalent to the RTL with ``scan_en`` and ``test_mode`` at 0.
+     - serious
+     - Not fixed, and the cause has not been found. The zero-delay simulation of the divided clocks is the first suspect.
+     - Top sign-off of top-route-3 (gatesim, and power and IR drop, which need the workload on the final netlist).
    * - The placer drives the lane's scan enable to 111 ``SE`` pins of the correlator from one BUFx24. Routed, the far pins see up to 473 ps of slew at FF and the setup check at SS misses by 67 ps. A slew margin of 20% in the repair did not help, because no fanout limit made it split the net.
      - serious
-     - Not fixed. A maximum fanout is to go into the lane's SDC.
+     - The lane's SDC sets a maximum fanout of 32 in both modes. A trial build to global route held every net to 32 loads, and the lane has not been routed with it.
      - Runs lane-route-3 and lane-signoff-3 (slack and electrical).
    * - The top's own logic holds 5,611 scan flops, so its four chains carry 1,403 each, and the lane's 8,242 flops give 1,031 in each of its eight chains, against 1,000.
      - moderate

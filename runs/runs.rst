@@ -145,3 +145,48 @@ written by ``signoff run --record``.
      - none
      - 0 after 6 detailed-route iterations
      - 4,810 of cells at global placement
+   * - top-grt-3
+     - top
+     - global route and repair, on views of a discarded lane
+     - -51.7 after the global-route repair
+     - -2,907 after the global-route repair
+     - +20.5 at global route; shift +21.6 after its repair
+     - none
+     - not run
+     - not recorded
+   * - lane-route-3
+     - lane
+     - final, GDS
+     - -48.1 at global route; -69.8 (flow, final)
+     - -87 at global route
+     - +20.0 at global route
+     - none
+     - 0
+     - 8,311 of cells at the tree stage, 73.2% utilization
+   * - lane-signoff-3
+     - lane
+     - whole sign-off run, recorded
+     - -67.0
+     - -4,254
+     - +11.6
+     - none
+     - 0
+     - 8,326 of cells
+   * - top-route-3
+     - top
+     - final, GDS
+     - -84.3 after the global-route repair
+     - -4,353 after the global-route repair
+     - +21.7 at global route
+     - none
+     - 0 after detailed routing (58 min, 10 threads)
+     - 5,741 of the top's own cells at sign-off
+   * - top-signoff-3
+     - top
+     - whole sign-off run, recorded
+     - -90.6 (func); -449 (shift)
+     - -525 (func)
+     - -28.3 at FF (func); -119 at SS (shift)
+     - none
+     - 0
+     - 5,741 of the top's own cells
