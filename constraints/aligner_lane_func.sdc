@@ -24,6 +24,11 @@ if {![info exists ::timing_model] || !$::timing_model} {
 }
 set_load 4 [all_outputs]
 
+# Fanout
+# Without a limit the placer drove the scan enable to 111 SE pins from one
+# buffer, whose far pins saw 473 ps of slew once routed (lane-route-3).
+set_max_fanout 32 [current_design]
+
 # Budgets are counted from the mean clock arrival at the lane's registers.
 # The top shares one arrival target for every clk_core and clk_half sink.
 set core_outside [at_mean_arrival clk_core]

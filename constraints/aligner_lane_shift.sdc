@@ -24,6 +24,9 @@ if {![info exists ::timing_model] || !$::timing_model} {
 }
 set_load 4 [all_outputs]
 
+# Fanout, as in mode func
+set_max_fanout 32 [current_design]
+
 # Chains and every other port, scan_clk
 # The top runs its scan nets from the south test pins across the die with
 # repeaters, which takes well under 2 ns, a fifth of the shift period.
