@@ -22,10 +22,12 @@ The port budgets (380 ps for the deframer input, 420 ps for the FFT output,
 own port registers. The deframer's launching flops and the FFT's capturing
 flops must therefore be clocked at that arrival, within 30 ps, early and late,
 at every corner. The insertion-delay report of the final layout gives the
-arrival for each corner. The block's first routed layout (run top-route-1)
-still misses timing. With its clock tree (run top-cts-2), the registers see
-``clk_core`` about 873 ps after the corner pin at SS, where the plan
-estimated about 500 ps, so the neighbours' clock arrival is not settled.
+arrival for each corner (``make signoff-scripts``, file
+``build/signoff_scripts/symbol_aligner/clock_tree.rst``). The routed layout of
+run top-route-3 still misses timing, and its registers see ``clk_core`` up to
+904 ps after the corner pin at SS and 578 ps at FF (run top-scripts-3), where
+the plan estimated about 500 ps at SS, so the neighbours' clock arrival is
+not settled.
 
 Resets
 ------
