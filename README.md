@@ -82,8 +82,10 @@ trees each take about 240 ps, and the top's registers are padded to the
 lanes' arrival by chains of buffers at their branch roots.
 
 The project's own sign-off scripts (`tests/signoff/`, `make signoff-scripts`)
-passed on the lane of lane-route-3 (lane-scripts-3). Those of the top have
-not been run on a routed top yet. `make signoff` runs the whole sequence,
+passed on the lane of lane-route-3 (lane-scripts-3). On the top of
+top-route-3 the ratio-path, clock-tree and flat-timing scripts fail
+(top-scripts-3), and the top's scan shift simulation did not finish in the
+run. `make signoff` runs the whole sequence,
 and `make handoff` collects the views.
 
 ## Documents
