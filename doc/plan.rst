@@ -249,9 +249,11 @@ allowed between lane pins at the top and 70 ps inside a lane.
 At the top, each clock mux drives two branches, one to the eight lanes'
 clock pins and one to the top's own registers and banks, and the divider's
 synchronizers leave the trunk on a branch of their own. The tree builder
-balances each branch by itself. The two lane branches are then matched to
-each other, because each lane balances ``clk_half`` to ``clk_core`` at its
-pins, and every register branch is padded at its root until its mean arrival
+balances each branch by itself. Each lane pin then gets a driver of its own
+in the channel beside it, and all sixteen lane pins of both clocks are padded
+to the latest of them, because each lane balances ``clk_half`` to
+``clk_core`` at its pins and times the crossings between them from there.
+Every register branch is padded at its root until its mean arrival
 is the lanes' pin arrival plus their internal latency, which the lanes'
 views give (about 240 ps at SS). Only the divider's two clock flops stay at
 the end of the trunk, because they make the divided clocks. The tree builder's own
@@ -263,7 +265,10 @@ against the ungated registers on the same net, which then see the clock about
 100 ps early. Each ungated leaf of the ``clk_half`` and ``clk_quarter``
 register branches is padded to the gated registers' mean before the branch
 itself is padded. The banks keep their early clock, because their inputs need
-50 ps of hold.
+50 ps of hold. A leaf whose registers spread over more than 60 um (the loop's
+update registers, which sit between the loop and each lane's pins) is cut by
+position into parts, each behind a buffer of its own, so that the clock pins
+stay under the 60 ps slew limit at TT.
 
 Hold is repaired in a timing session that loads the fast corner alone. With
 the slow and fast corners in one session, the timer takes a divided clock's
@@ -272,6 +277,13 @@ is no common path credit between clocks, every hold check between
 ``clk_core`` and a divided clock then loses about 170 ps that sign-off, which
 times each corner on its own, does not see. The top's flow stages load the
 slow corner alone for the same reason.
+
+In mode shift every register runs on ``scan_clk``, and the bus registers and
+the loop side of the register block then meet through the ``clk_ahb`` and
+``clk_quarter`` trees, which end about 600 ps apart. The hold delay that
+bridges them is repaired on placement parasitics, and routed it came out
+79 ps short at FF (run top-signoff-5), so the loop side's 158 registers are
+repaired 100 ps deeper.
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
@@ -411,12 +423,19 @@ nets come down the centre channel from the north edge.
 The lane's pins are placed once by these rules and then kept in a generated
 placement file, so a lane rebuild leaves the top's pins valid. The top's
 ``rx_`` and ``fft_`` ports stand on the die edge level with their lane's pins.
-For an inner lane, the port buffer stands in the channel nearest the port,
-level with the lane pin, and a repeater stands in each further channel. The
-nearest row to such a port lies in the channel beyond the lane row, and from
-there the net ran about 85 um along the edge and back, which took 165 ps of
-the ``rx_`` budget (run top-route-3). An outer lane's port buffer stays in
-that row, since its path crosses no lane and every port needs a buffer.
+Every such port has its buffer in the edge rows beside it, and a repeater
+stands in each channel that the net crosses, so an inner lane's net crosses
+each lane between two buffers. The lanes stand 2 um from the west and east
+die edges, and the rows there normally keep 1 um from a macro, which left
+rows only 9 sites wide. Beside the outer lanes' west and east edges the rows
+and the rails therefore run to two sites from the lane, which gives rows of
+26 sites on the west and 23 on the east, with an endcap at each end. Two
+BUFx6f port buffers fit side by side in such a row, so the 144 port buffers
+of a lane row fit within about 20 um of edge in front of the lanes' own pins.
+Before this, the outer lanes' port buffers stood in the north and south edge
+rows, up to 81 um from their ports (run top-route-5), and an inner lane's
+port buffer stood in the channel nearest the port, so that an ``fft_`` port
+was driven across the outer lane at up to 907 ps of slew.
 
 Power
 -----

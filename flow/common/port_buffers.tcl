@@ -4,12 +4,14 @@
 # budget. Every buffer that sits straight on a signal port is moved to the
 # row point nearest the pin, and detailed placement legalizes it there.
 proc port_site {x y width} {
+  # one site kept clear at each row end for its endcap
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
   set best ""
   set nearest 1e18
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box dx] < 2 * $width} continue
-    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2 * $width)}]
+    if {[$box dx] < $width + 2 * $site} continue
+    set row_x [expr {min(max($x, [$box xMin] + $site), [$box xMax] - $width - $site)}]
     set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
     if {$distance < $nearest} {
       set nearest $distance

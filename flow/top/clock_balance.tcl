@@ -125,3 +125,66 @@ proc pad_delay {name} {
   }
   error "clock_balance: $name has no pads"
 }
+
+# Clock leaves wider than a limit, cut by position
+# One leaf of the loop's update registers spanned 138 um, and its clock pins
+# saw 105 ps of slew at TT against 60 (top-signoff-5). The registers of such
+# a leaf are sorted along its longer side and cut into parts under the limit,
+# each behind a buffer at its own centre. Returns the number of buffers.
+proc split_wide_leaves {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      # the tree builder's dummy loads, inverters with no output net
+      if {[string match INV* [$master getName]] && [[[$iterm getInst] findITerm Y] getNet] eq "NULL"} continue
+      if {![regexp {^(SDF|DFF)} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set sinks {}
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lappend leaves [list $net $sinks]
+  }
+
+  set added 0
+  foreach leaf $leaves {
+    lassign $leaf net sinks
+    set points {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    if {$width + $height <= $limit} continue
+
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set parts [expr {int(ceil(($width + $height) / $limit))}]
+    set size [expr {int(ceil([llength $points] / double($parts)))}]
+    for {set first 0} {$first < [llength $points]} {incr first $size} {
+      set part [lrange $points $first [expr {$first + $size - 1}]]
+      set pins [lmap point $part { set iterm [lindex $point 2]; get_pins "[[$iterm getInst] getName]/CLK" }]
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 0 }]] / double([llength $part]) / $micron}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / double([llength $part]) / $micron}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+        -location [list $centre_x $centre_y] -buffer_name clock_leaf_split -net_name clock_leaf_split
+      incr added
+    }
+    puts [format "clock_balance: leaf %s, %d registers over %.0f x %.0f um, cut in %d" \
+      [$net getName] [llength $sinks] $width $height $parts]
+  }
+  return $added
+}

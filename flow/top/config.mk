@@ -85,6 +85,8 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/channels.tcl
 # Rows keep 1 um from every macro edge, and the bank macro grid the same
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# except beside the outer lanes' west and east ports
+export POST_TAPCELL_TCL  = $(TOP_FLOW)/edge_rows.tcl
 export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
 
 # Pins
@@ -105,7 +107,10 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_place.tcl
 export TOP_MAX_DISPLACEMENT   = 2000 400
 # A west or east port buffer drives its net up to a lane's width to the
 # first channel repeater, which the resizer's own pick (HB3xp67) did slowly.
-export BUFFER_PORTS_ARGS      = -buffer_cell BUFx12f_ASAP7_75t_L
+# Two BUFx6f fit side by side in an edge row beside an outer lane, so the 144
+# port buffers of a lane row fit beside their pins, which the IO placer packs
+# into about 20 um of edge in front of the lanes' own pins (top-route-6).
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx6f_ASAP7_75t_L
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {$(TOP_MAX_DISPLACEMENT)}
 export SCAN_CHAINS            = 4
 export SCAN_FIRST_BIT         = 64

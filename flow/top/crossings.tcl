@@ -5,14 +5,28 @@
 # one buffer at the edge and 450 um of wire (950 ps at global route), so a
 # repeater goes into every channel between lanes that the net crosses, and the
 # resizer may not touch it.
-# The scan stitch edits the netlist in odb, which leaves the estimated
-# parasitics out of step with it, and insert_buffer then stops (EST-0104)
-estimate_parasitics -placement
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set repeater BUFx12f_ASAP7_75t_L
 set width [[[ord::get_db] findMaster $repeater] getWidth]
+
+# Port buffers back to their own cell
+# Timing-driven placement keeps its upsizing, and port buffers that came out
+# as BUFx16f took a whole edge row each, pushing their neighbours up to 25 um
+# from their pins (top-route-6).
+set port_cell [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach port [$block getBTerms] {
+  if {![string match rx_* [$port getName]] && ![string match fft_* [$port getName]]} continue
+  set iterms [[$port getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} { $inst swapMaster $port_cell }
+}
+
+# The scan stitch and the swaps above edit the netlist in odb, which leaves
+# the estimated parasitics out of step with it, and insert_buffer then stops
+# (EST-0104)
+estimate_parasitics -placement
 
 # Channels between neighbouring lanes of a row, as {xmin xmax ymin ymax} in dbu
 set lanes {}
@@ -101,7 +115,10 @@ foreach port [$block getBTerms] {
   # The outer lanes' ports keep their buffer in the row nearest the port. With
   # the ports wired straight to the lane, sign-off found 73 ports that meet
   # logic with no buffer between (top-signoff-4).
-  if {![llength $crossed]} continue
+  if {![llength $crossed]} {
+    lappend repeaters $port_buffer
+    continue
+  }
 
   # Buffers between the port buffer and the lane come out, since the
   # repeaters take their place
@@ -112,21 +129,11 @@ foreach port [$block getBTerms] {
   }
   set net [expr {$forward ? [[$port_buffer findITerm Y] getNet] : [[$port_buffer findITerm A] getNet]}]
 
-  # The port buffer goes into the channel nearest the port, level with the
-  # lane pin. From the row nearest the port it ran 85 um along the edge and
-  # back, 165 ps of the rx_ budget (top-route-3).
+  # The port buffer stays in the edge row beside its port, and every channel
+  # that the net crosses gets a repeater. With the port buffer in the channel
+  # nearest the port instead, an inner lane's fft_ port was driven across the
+  # outer lane at up to 907 ps of slew (top-signoff-5).
   set crossed [lsort -integer -index 0 -decreasing $crossed]
-  if {$forward} {
-    set port_channel [lindex $crossed end]
-    set crossed [lrange $crossed 0 end-1]
-  } else {
-    set port_channel [lindex $crossed 0]
-    set crossed [lrange $crossed 1 end]
-  }
-  set site [channel_site [lindex $port_channel 1] [lindex $port_channel 0] $pin_y $width]
-  if {$site eq ""} { error "crossings: no row in the channel at x [lindex $port_channel 0]" }
-  $port_buffer setLocation {*}$site
-  $port_buffer setPlacementStatus PLACED
   lappend repeaters $port_buffer
 
   set targets {}
@@ -169,4 +176,4 @@ foreach inst $repeaters {
     if {!$lane_side} { $net setDoNotTouch 1 }
   }
 }
-puts "crossings: $inserted repeaters and a port buffer in a channel on $nets nets that cross lanes, $removed placement buffers removed"
+puts "crossings: $inserted repeaters on $nets nets that cross lanes, $removed placement buffers removed"

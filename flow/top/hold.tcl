@@ -38,6 +38,25 @@ if {[string match *_func $mode]} {
   puts "hold: [llength $bank_clocks] bank clock pins with 40 ps more hold"
 }
 
+# Loop side of the bus registers in mode shift
+# Here the bus registers and the loop side of the register block meet on
+# scan_clk through the clk_ahb and clk_quarter trees, which share only the
+# scan clock's root and end about 600 ps apart. Routed, the trees came out
+# 79 ps further apart at FF than placed, and loop_write_data missed hold into
+# energy_threshold by 57.4 ps after passing here at +21.6 (top-signoff-5).
+# The loop side's registers, 131 of them, are repaired 100 ps deeper.
+if {[string match *_shift $mode]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  set quarter_net [[[[ord::get_db_block] findInst u_clock_reset/u_quarter_mux/u_cell] findITerm Y] getNet]
+  set loop_side {}
+  foreach sink [tree_sinks $quarter_net] {
+    if {[string match u_ahb_regs/* [get_full_name $sink]]} { lappend loop_side $sink }
+  }
+  if {![llength $loop_side]} { error "hold: no clk_quarter register in the register block" }
+  set_clock_uncertainty -hold 110 $loop_side
+  puts "hold: [llength $loop_side] loop-side registers of the register block with 100 ps more hold"
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }

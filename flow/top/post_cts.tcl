@@ -15,6 +15,10 @@ set micron [$block getDbUnitsPerMicron]
 set pad_cell BUFx4_ASAP7_75t_L
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Wide clock leaves
+split_wide_leaves 60
+estimate_parasitics $::clock_estimate
+
 # Ungated leaves to the clock gates
 # A clock gate adds its own delay and a tree of its own, so the registers fed
 # straight from a branch see the clock about 100 ps before the gated ones.
@@ -125,46 +129,50 @@ if {$drivers != 16} { error "post_cts: $drivers lane clock drivers, not 16" }
 estimate_parasitics $::clock_estimate
 puts "post_cts: $drivers lane clock pin drivers"
 
-# Lane pins of one clock to the latest of them
+# Lane pins of both clocks to the latest of them
 # The outer lanes' drivers sit at the end of longer wires, so they saw the
-# clock about 45 ps after the inner ones (top-place-2). Each early pin is
-# padded in front of its driver, one pad first to learn the step.
-foreach pin {clk_core clk_half} {
-  set lane_pins [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "aligner_lane"} continue
-    dict set lane_pins [$inst getName] [list [get_pins "[$inst getName]/$pin"] [$inst findITerm $pin]]
+# clock about 45 ps after the inner ones (top-place-2). A lane also times its
+# clk_core to clk_half crossings from its two pins, and read flat, clk_half
+# reached some lanes' pins up to 41 ps after clk_core at SS, which broke hold
+# on those crossings inside the lanes (top-scripts-5). So all sixteen pins are
+# padded in front of their drivers to the latest of them, one pad first to
+# learn the step.
+set lane_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "aligner_lane"} continue
+  foreach pin {clk_core clk_half} {
+    dict set lane_pins "[$inst getName]/$pin" [list [get_pins "[$inst getName]/$pin"] [$inst findITerm $pin]]
   }
-  set steps [dict create]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set arrivals [dict create]
-    dict for {lane entry} $lane_pins {
-      dict set arrivals $lane [mean_latency [list [lindex $entry 0]]]
+}
+set steps [dict create]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set arrivals [dict create]
+  dict for {lane_pin entry} $lane_pins {
+    dict set arrivals $lane_pin [mean_latency [list [lindex $entry 0]]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set counts [dict create]
+  dict for {lane_pin now} $arrivals {
+    set step [expr {[dict exists $steps $lane_pin] ? [dict get $steps $lane_pin] : 20.0}]
+    set count [expr {int(($latest - $now) / $step + 0.5)}]
+    if {$pass == 0} { set count [expr {min($count, 1)}] }
+    if {$count < 1} continue
+    dict set counts $lane_pin $count
+    set driver [[[lindex [dict get $lane_pins $lane_pin] 1] getNet] getFirstOutput]
+    set driver_name [[$driver getInst] getName]
+    set location [lmap value [[$driver getInst] getLocation] { expr {double($value) / $micron} }]
+    for {set pad 0} {$pad < $count} {incr pad} {
+      insert_buffer -buffer_cell $pad_cell -net [[[[$driver getInst] findITerm A] getNet] getName] \
+        -load_pins [get_pins "$driver_name/A"] -location $location -buffer_name lane_clock_pad
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set counts [dict create]
-    dict for {lane now} $arrivals {
-      set step [expr {[dict exists $steps $lane] ? [dict get $steps $lane] : 20.0}]
-      set count [expr {int(($latest - $now) / $step + 0.5)}]
-      if {$pass == 0} { set count [expr {min($count, 1)}] }
-      if {$count < 1} continue
-      dict set counts $lane $count
-      set driver [[[lindex [dict get $lane_pins $lane] 1] getNet] getFirstOutput]
-      set driver_name [[$driver getInst] getName]
-      set location [lmap value [[$driver getInst] getLocation] { expr {double($value) / $micron} }]
-      for {set pad 0} {$pad < $count} {incr pad} {
-        insert_buffer -buffer_cell $pad_cell -net [[[[$driver getInst] findITerm A] getNet] getName] \
-          -load_pins [get_pins "$driver_name/A"] -location $location -buffer_name lane_clock_pad
-      }
-    }
-    puts [format "post_cts: %s lane pins from %.1f to %.1f ps, %d pads" $pin \
-      [tcl::mathfunc::min {*}[dict values $arrivals]] $latest [tcl::mathop::+ 0 {*}[dict values $counts]]]
-    if {![dict size $counts]} break
-    estimate_parasitics $::clock_estimate
-    dict for {lane count} $counts {
-      set gained [expr {[mean_latency [list [lindex [dict get $lane_pins $lane] 0]]] - [dict get $arrivals $lane]}]
-      dict set steps $lane [expr {max(5.0, $gained / $count)}]
-    }
+  }
+  puts [format "post_cts: lane pins from %.1f to %.1f ps, %d pads" \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] $latest [tcl::mathop::+ 0 {*}[dict values $counts]]]
+  if {![dict size $counts]} break
+  estimate_parasitics $::clock_estimate
+  dict for {lane_pin count} $counts {
+    set gained [expr {[mean_latency [list [lindex [dict get $lane_pins $lane_pin] 0]]] - [dict get $arrivals $lane_pin]}]
+    dict set steps $lane_pin [expr {max(5.0, $gained / $count)}]
   }
 }
 

@@ -101,6 +101,13 @@ global_route -start_incremental
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# Wide clock leaves, once the repairs have moved their registers
+global_route -start_incremental
+split_wide_leaves 60
+global_connect
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
+
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -144,14 +144,23 @@ foreach channel $channels {
   if {!$covered} { fail "plain channel at ([um $x1], [um $y1]) has no placement blockage" }
 }
 
-# Keep-outs: no row and no placed cell within 1 um of a macro
+# Keep-outs: no row within 1 um of a macro, except beside an outer lane's
+# die-edge side, where the port buffers' rows come to two sites from it
 set halo [expr {round($keep_out * $dbu) - 1}]
+set core [$block getCoreArea]
+set edge_gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth] - 1}]
 foreach inst $macros {
   set m [$inst getBBox]
+  set west $halo
+  set east $halo
+  if {[[$inst getMaster] getName] eq "aligner_lane"} {
+    if {[$m xMin] - [$core xMin] < 3 * $dbu} { set west $edge_gap }
+    if {[$core xMax] - [$m xMax] < 3 * $dbu} { set east $edge_gap }
+  }
   set intruding 0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$box xMax] && [$box yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$box yMax]} {
+    if {[$box xMin] < [$m xMax] + $east && [$m xMin] - $west < [$box xMax] && [$box yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$box yMax]} {
       incr intruding
     }
   }
