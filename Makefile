@@ -94,6 +94,7 @@ lane-clean-%:
 lane-clean:
 	$(LANE_STAGE) clean_all
 include flow/top/top.mk
+include flow/top/eco.mk
 
 include tests/signoff/signoff.mk
 
