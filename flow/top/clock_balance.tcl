@@ -180,7 +180,7 @@ proc split_wide_leaves {limit} {
       set centre_x [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 0 }]] / double([llength $part]) / $micron}]
       set centre_y [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / double([llength $part]) / $micron}]
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins $pins \
-        -location [list $centre_x $centre_y] -buffer_name clock_leaf_split -net_name clock_leaf_split
+        -location [list $centre_x $centre_y] -buffer_name clock_leaf_split -net_name clock_leaf_net
       incr added
     }
     puts [format "clock_balance: leaf %s, %d registers over %.0f x %.0f um, cut in %d" \
