@@ -129,8 +129,9 @@ proc pad_delay {name} {
 # Clock leaves wider than a limit, cut by position
 # One leaf of the loop's update registers spanned 138 um, and its clock pins
 # saw 105 ps of slew at TT against 60 (top-signoff-5). The registers of such
-# a leaf are sorted along its longer side and cut into parts under the limit,
-# each behind a buffer at its own centre. Returns the number of buffers.
+# a leaf are halved along the longer side until every part is under the
+# limit, each part behind a buffer at its own centre. Returns the number of
+# buffers.
 proc split_wide_leaves {limit} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -145,7 +146,7 @@ proc split_wide_leaves {limit} {
       }
       set master [[$iterm getInst] getMaster]
       # the tree builder's dummy loads, inverters with no output net
-      if {[string match INV* [$master getName]] && [[[$iterm getInst] findITerm Y] getNet] eq "NULL"} continue
+      if {[regexp {^(INV|CKINV)} [$master getName]] && [[[$iterm getInst] findITerm Y] getNet] eq "NULL"} continue
       if {![regexp {^(SDF|DFF)} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
         set sinks {}
         break
@@ -170,12 +171,25 @@ proc split_wide_leaves {limit} {
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
     if {$width + $height <= $limit} continue
 
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set points [lsort -integer -index $axis $points]
-    set parts [expr {int(ceil(($width + $height) / $limit))}]
-    set size [expr {int(ceil([llength $points] / double($parts)))}]
-    for {set first 0} {$first < [llength $points]} {incr first $size} {
-      set part [lrange $points $first [expr {$first + $size - 1}]]
+    # Halves along the longer side until every part is under the limit
+    set parts {}
+    set queue [list $points]
+    while {[llength $queue]} {
+      set queue [lassign $queue part]
+      set xs [lmap point $part { lindex $point 0 }]
+      set ys [lmap point $part { lindex $point 1 }]
+      set span_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
+      set span_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+      if {$span_x + $span_y <= $limit || [llength $part] < 2} {
+        lappend parts $part
+        continue
+      }
+      set part [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $part]
+      set half [expr {[llength $part] / 2}]
+      lappend queue [lrange $part 0 $half-1] [lrange $part $half end]
+    }
+
+    foreach part $parts {
       set pins [lmap point $part { set iterm [lindex $point 2]; get_pins "[[$iterm getInst] getName]/CLK" }]
       set centre_x [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 0 }]] / double([llength $part]) / $micron}]
       set centre_y [expr {[tcl::mathop::+ {*}[lmap point $part { lindex $point 1 }]] / double([llength $part]) / $micron}]
@@ -184,7 +198,7 @@ proc split_wide_leaves {limit} {
       incr added
     }
     puts [format "clock_balance: leaf %s, %d registers over %.0f x %.0f um, cut in %d" \
-      [$net getName] [llength $sinks] $width $height $parts]
+      [$net getName] [llength $sinks] $width $height [llength $parts]]
   }
   return $added
 }
