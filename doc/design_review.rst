@@ -166,13 +166,13 @@ argument.
      - Top ratio-path script (top-scripts-3, top-scripts-4), traced on the layout of top-route-4 by reading the same path flat, through the view and in the lane alone. Top-signoff-5 and the top's scripts on top-route-5, the first build with the limit.
    * - Read flat, the ``clk_core`` to ``clk_half`` paths inside every lane miss hold by 18 to 51 ps at FF and 21 to 60 ps at SS (lane 3's ``picker/metric_energy[20]`` at -47.5 ps at FF, +13.2 ps in the lane alone). At the lanes' pins the top delivers ``clk_half`` up to 25 ps (FF) and 41 ps (SS) after ``clk_core``, and the 240 to 300 ps of unshared tree from the two clock muxes to the pins carries the 5% derates on top of that, while the lane was closed with both clocks ideal at its ports. A lane's view has no register-to-register paths, so the top's sign-off cannot see these.
      - serious
-     - Not fixed. The lane's SDC must carry the top's share as hold uncertainty between ``clk_core`` and ``clk_half``, with the delay on the short branches, since the crossing's setup slack is 46.7 ps at SS, and the top's tree must match each lane's ``clk_half`` pin to its own ``clk_core`` pin. Both need a rebuild of the lane and then of the top.
-     - Top ratio-path script (top-scripts-4: -59.8 ps at SS, -50.6 ps at FF), traced on the layout of top-route-4 against the lane alone.
+     - Half fixed. The top's tree now pads all sixteen lane clock pins to the latest of them, so each lane's ``clk_half`` pin meets its ``clk_core`` pin (top-route-6). Still open: the lane's SDC must carry the top's share as hold uncertainty between ``clk_core`` and ``clk_half``, with the delay on the short branches, since the crossing's setup slack is 46.7 ps at SS. That needs a rebuild of the lane and then of the top.
+     - Top ratio-path script (top-scripts-4: -59.8 ps at SS, -50.6 ps at FF), traced on the layout of top-route-4 against the lane alone, and top-scripts-6 (-29.5 ps at SS, -31.5 ps at FF with the lane pins matched).
    * - The nets that cross lanes run side by side over the lanes on M6 at minimum spacing, and coupling to their two neighbours is 85% of a crossing's capacitance (31.6 of 36.6 fF on the ``rx_sop`` net into lane 3), so each crossing takes about 140 ps at SS.
      - moderate
      - Not fixed. A spacing rule of 0.096 um on M6 and M7 was tried twice at global routing. On the port nets too, the 108 ``rx_`` port nets over each row's west lane outgrew the 17 um band of the lanes' ``rx_`` pins. On the repeater nets alone, one M6 gcell at the north-west corner kept an overflow of 1, on which the flow's incremental route stops.
-     - Run top-route-5 (both trials at global routing).
+     - Run top-route-5 (both trials at global routing), and top-signoff-6, where the inputs at the far end of a crossing see up to 428 ps of slew at SS (22 of the 81 slew misses).
    * - The outer lanes' west and east ports have no free row beside them: the lanes stand 2 um from the die edges, and their 1 um halo leaves rows 0.5 um wide there, so the port buffer and the func repair's hold cell of each port line up along the north and south edge rows, 10 to 81 um from the port (99.8 um of cell path on average over the 72 ``rx_`` ports of lanes 0 and 4), and the kept port chains then miss setup by up to 300 ps.
      - serious
-     - The input port nets stay kept again, and the net into each lane pin is open to hold repair, so the delay stands in the channel beside the lane instead of at the port end of the long net (flow after top-route-5, tried to global route only). The outer lanes' port buffers are not fixed: a strip of rows beside the outer ports (no halo on the die-edge side of the outer lanes) would hold them at the pins. In top-route-4 the outer ports drove their lanes straight, which passed timing but failed sign-off's port buffer check on 73 ports.
-     - Run top-route-5 (-299.8 ps on ``rx_data[0]`` into lane 4 at global route, 139 endpoints), top-signoff-5 (-144.7 ps into lane 5, -221.3 ps into lane 4), and top-grt-6 (79 endpoints, TNS halved, lane 4 unchanged).
+     - The input port nets stay kept, and the net into each lane pin is open to hold repair, so the delay stands in the channel beside the lane instead of at the port end of the long net. Rows and rails beside the outer lanes' west and east edges run to two sites from the lane, and every ``rx_`` and ``fft_`` port has a kept BUFx6f in them, two to a row, with a repeater in each channel that its net crosses. In top-route-4 the outer ports drove their lanes straight, which passed timing but failed sign-off's port buffer check on 73 ports.
+     - Run top-route-5 (-299.8 ps on ``rx_data[0]`` into lane 4 at global route, 139 endpoints), top-signoff-5 (-144.7 ps into lane 5, -221.3 ps into lane 4), top-grt-6 (79 endpoints, TNS halved, lane 4 unchanged), top-route-6 (279 of 288 ``rx_`` port buffers within 5 um of their ports) and top-signoff-6 (``rx_`` within 57.8 ps, the worst setup now on ``scan_in`` at -67.0 ps).

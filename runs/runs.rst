@@ -253,3 +253,39 @@ written by ``signoff run --record``.
      - none
      - not run
      - not recorded
+   * - top-eco-1
+     - top
+     - hold ECO on top-route-5 to global route (trial)
+     - -221.3, three new misses on ``cfg_rho`` paths
+     - -6,169
+     - +2.4 at FF (func); -1.7 at FF (shift)
+     - none
+     - not run
+     - not recorded
+   * - top-route-6
+     - top
+     - final, GDS, on the views of lane-signoff-4
+     - -45.6 after the tree; -89.9 after the global-route repair
+     - -281.8 after the tree
+     - +22.9 at global route; shift +13.2 after its repair
+     - none
+     - 0 after detailed routing (1 h 16 min, 11 threads)
+     - 5,781 of the top's own cells at sign-off
+   * - top-signoff-6
+     - top
+     - whole sign-off run, recorded
+     - -67.0 (func); output -71.7; shift passes
+     - -737 (func)
+     - -20.3 at FF (func); -30.8 at FF (shift)
+     - none
+     - 0 (LVS, DRC and routing pass)
+     - 5,781 of the top's own cells
+   * - top-scripts-6
+     - top
+     - own flat, ratio-path and clock-tree scripts on top-signoff-6
+     - -155.2 flat (func, SS)
+     -
+     - -29.5 (SS), -31.5 (FF) flat; shift -109.0 (SS)
+     -
+     -
+     -
