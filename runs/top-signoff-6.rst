@@ -30,11 +30,26 @@ drop is 8.2 mV (1.17%) at 381.2 mW. Mutants pass both bars (26 of 30 over
 all modules, 15 of 20 in control logic). Beside the survivors worked through
 in top-mutants-1 (the quarter reset release, the core reset synchronizer's
 first stage, the unpacker's response toggle and carrier, the replay flush
-and a bank controller write load), this draw leaves three that were not
-worked through: bit 2 of a resampler product register in lane 2
-(``split_multiplier`` ``sum[2]`` inverted), the reset value of lane 4's
-packer ``pending_toggle``, and ``!last_carrier[0]`` stuck at 1 in lane 7's
-input stage.
+and a bank controller write load) and the packer's toggle reset value, this
+draw left two that had not been examined. Each was applied by hand to a
+scratch copy of the RTL.
+
+* ``!last_carrier[0]`` stuck at 1 in lane 7's input stage: when carrier 0
+  repeats, the lane drops the sample but the mutant still advances its
+  stream address, so every later read of carrier 14's window lands one
+  sample off. No run repeated carrier 0 on lane 7 in mid-stream, and the
+  testbench always repeated the carrier sent last. An alternation action can
+  now name the carrier that repeats, and ``config_change`` repeats carrier 0
+  of lane 7 halfway through carrier 14's checked window. The mutated copy
+  fails ``config_change`` (10,028 errors, the first ``carrier 14 window at
+  9024 sample 2260``), and the design passes all twelve runs.
+* ``sum[2]`` inverted in lane 2's ``multiply_u2`` of the resampler:
+  equivalent. The addend and the constant of that multiply have zero low
+  bits, so the carry row's bits [2:0] are always 0, the flip reaches only
+  bit 2 of the product, and the one reader takes the product from bit 16 up.
+  A Yosys ``sat -prove`` over all inputs showed the reader's value unchanged
+  (and found a difference when bit 15 was flipped instead, as a check that
+  the proof can fail).
 
 .. list-table::
    :header-rows: 1

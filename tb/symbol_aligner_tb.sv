@@ -285,6 +285,7 @@ module symbol_aligner_tb;
   int inject_stage [8];
   bit inject_sop [8];
   int inject_idle [8];
+  int inject_carrier [8];
   longint figure_start_cycle [8];
   longint figure_end_cycle [8];
 
@@ -302,6 +303,7 @@ module symbol_aligner_tb;
       inject_stage[l] = 0;
       inject_sop[l] = 1'b0;
       inject_idle[l] = 0;
+      inject_carrier[l] = -1;
       figure_start_cycle[l] = -1;
       figure_end_cycle[l] = -1;
     end
@@ -387,7 +389,8 @@ module symbol_aligner_tb;
       rx_ecp[l] = 1'($urandom);
       rx_data[32 * l +: 32] = $urandom;
       if (!streaming) continue;
-      if (inject_stage[l] == 1) begin
+      // A repeat of a chosen carrier waits until that carrier's sample has gone ahead
+      if (inject_stage[l] == 1 && (inject_carrier[l] < 0 || inject_carrier[l] == int'(last_carrier[l]))) begin
         // Repeated carrier: dropped by the lane, so the carrier streams go on unchanged.
         // Idle cycles ahead of it must not hide the repeat.
         if (inject_idle[l] > 0) begin
@@ -401,7 +404,7 @@ module symbol_aligner_tb;
         continue;
       end
       // At stage 2 the sample ahead of the repeated one is presented whatever the gaps
-      if (!present && inject_stage[l] == 0) continue;
+      if (!present && inject_stage[l] != 2) continue;
       c = int'(next_carrier[l]);
       q = 2 * l + c;
       if (sample_index[q] >= stream_length) continue;
@@ -787,6 +790,7 @@ module symbol_aligner_tb;
       ACT_ALTERNATION: begin
         inject_sop[extra] = data[0];
         inject_idle[extra] = int'(data[15:8]);
+        inject_carrier[extra] = data[1] ? int'(data[2]) : -1;
         inject_stage[extra] = 1;
       end
       ACT_RESET_CORE: reset_datapath_in_traffic(int'(data), int'(extra));
@@ -832,6 +836,7 @@ module symbol_aligner_tb;
       repeat (10) @(posedge clk_core);
       inject_sop[lane] = 1'b0;
       inject_idle[lane] = 0;
+      inject_carrier[lane] = -1;
       inject_stage[lane] = 2;
     end
   end

@@ -22,6 +22,10 @@ Q12 = st.DELAY_FRACTION
 ALL = 0xFFFF
 HALF = params.SEARCH_LAGS // 2
 
+# Alternation data: bit 0 is the repeated sample's rx_sop and bits [15:8] the idle cycles ahead of
+# it. With REPEAT_CHOSEN set, bit 2 names the carrier that repeats, otherwise the last one sent does.
+REPEAT_CHOSEN = 0x2
+
 
 def q12(samples):
     return int(round(samples * Q12))
@@ -244,6 +248,9 @@ def config_change():
     scn.add(scn.at(2, 2600), sc.ALTERNATION, extra=6, data=1)
     # A repeat after five idle cycles is still a repeat
     scn.add(scn.at(2, 2700), sc.ALTERNATION, extra=3, data=5 << 8)
+    # Carrier 14 repeats halfway through a checked window. The dropped sample must not advance its
+    # stream address, or every later read of the window lands one sample off.
+    scn.add(scn.at(2, 2550), sc.ALTERNATION, extra=7, data=REPEAT_CHOSEN)
     scn.add(scn.at(2, 2800), sc.PROCEDURE, extra=sc.PROC_ERRORS, slack=600)
     scn.add(scn.at(3, 2500), sc.WRITE, params.CONTROL, 0x7FFF)
     scn.add(scn.at(3, 2600), sc.READ, params.LANE_STATUS)
