@@ -81,7 +81,10 @@ repeater stands in each channel that a port's net crosses. All sixteen lane
 clock pins are padded to the latest of them, clock leaves wider than 60 um
 are cut, and the loop side of the register block is repaired 100 ps deeper
 in mode shift. Its whole sign-off run (top-signoff-6) passes LVS, DRC, the
-macro, grid, IR and routing checks, the gate-level runs and power. Setup at
+macro, grid, IR and routing checks, the gate-level runs, power and mutants
+(26 of 30, 15 of 20 in control logic). Of that draw's two survivors that had
+not been examined, one is now caught by `config_change` and the other is
+equivalent. Setup at
 SS is -67.0 ps (40 endpoints) against -221.3 ps (108) in top-route-5: the
 `rx_` inputs are within 57.8 ps, and the worst paths are now `scan_in` into
 lane 4, where the func hold repair's delay cell stands at the port end of
