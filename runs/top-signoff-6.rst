@@ -89,18 +89,20 @@ The outer lanes' ports are no longer the worst paths. What fails now:
 
 * ``scan_in`` into lane 4: the func hold repair put an HB4xp67 at the port
   end of each of these nets, which then drives the wire round lane 4 to its
-  band-facing pins (283 ps of slew on ``scan_in[35]`` read at global route).
+  band-facing pins (283 ps of slew on ``scan_in[35]``, read from placement
+  parasitics on the global route's database).
 * ``fft_`` outputs of lane 4, whose nets cross lanes 5, 6 and 7. Each
   crossing is about 138 um of M6 between two buffers, and the inputs at the
   far ends see up to 430 ps of slew. Of the 81 slew misses at SS, 22 are
   such repeater and port buffer inputs, 38 are nets inside the tracking
   loop, 12 are bank clock and gate pins of lanes 3 and 7, and 9 are other
   long-wire buffers and cells.
-* Hold at FF on the scan inputs of the bank controllers' hold registers in
-  lanes 3 and 7 and on lane 7's ``ring_rsp_win_data`` pins. The clock leaves
-  cut after the global route's repair put a BUFx4 in front of some of these
-  registers after the hold repair had run (``window_data_clock`` of lane 3
-  among them).
+* Hold at FF on scan hops from lane 3's bank controller registers into lane
+  7's hold registers (the worst from ``ring_rsp_win_data[6]`` into
+  ``write_capture_address_hold[5]``) and on lane 7's ``ring_rsp_win_data``
+  pins. Both ends sit behind clock gates of their own bank controllers, and
+  no cut clock leaf is on either clock path. The func hold repair had passed
+  them on placement parasitics, and the cause was not traced further.
 * Mode shift hold from the bus registers into the tracking loop's registers,
   which the 100 ps deeper repair of the register block's loop side did not
   cover. On the register block itself the misses are gone.

@@ -89,9 +89,8 @@ SS is -67.0 ps (40 endpoints) against -221.3 ps (108) in top-route-5: the
 `rx_` inputs are within 57.8 ps, and the worst paths are now `scan_in` into
 lane 4, where the func hold repair's delay cell stands at the port end of
 the net, and `fft_` outputs of lane 4 that cross three lanes (-71.7 ps).
-Hold misses by 20.3 ps at FF on bank controller scan inputs whose clock
-leaves were cut after the hold repair, and by 30.8 ps in mode shift on bus
-to loop paths. Port skew (60 ps against 47 ps on `clk_core`), clock slew at
+Hold misses by 20.3 ps at FF on scan hops from lane 3's bank controller to
+lane 7's, and by 30.8 ps in mode shift on bus to loop paths. Port skew (60 ps against 47 ps on `clk_core`), clock slew at
 TT (14 pins at up to 108 ps against 60 ps) and slew (81 pins over 320 ps,
 38 of them inside the tracking loop and 22 at the far end of wires across
 a lane) also fail. Each item, its
