@@ -105,7 +105,8 @@ The outer lanes' ports are no longer the worst paths. What fails now:
   them on placement parasitics, and the cause was not traced further.
 * Mode shift hold from the bus registers into the tracking loop's registers,
   which the 100 ps deeper repair of the register block's loop side did not
-  cover. On the register block itself the misses are gone.
+  cover. The five worst paths in the report all end in the tracking loop;
+  the other 64 endpoints were not listed by the report.
 * ``scan_in[67]``: the scan stitch joins the top's fourth chain straight to
   its port net, and no hold cell came between this time.
 * Port skew on ``clk_core``: ``datapath_reset`` is 60.3 ps from the mean of
