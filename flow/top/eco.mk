@@ -38,11 +38,15 @@ $(TOP_ECO_RESULTS)/7_0_routed.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 	rm -f $(addsuffix /6_*,$(TOP_ECO_FOLDERS))
 	touch $@
 
-# Slew against the extraction at SS, mode func, to 10% under the limit
+# Slew against the extraction at SS, mode func, to 10% under the limit, after
+# the clock leaf drivers that stand over 25 um outside their registers' box
+# have moved to them (5 in top-route-12, 29 to 51 um out)
 ECO_SLEW_MARGIN ?= 10
+ECO_LEAF_REACH  ?= 25
 $(TOP_ECO_RESULTS)/7_0_eco_slew.odb: $(TOP_ECO_RESULTS)/7_0_routed.odb flow/top/eco_hold.tcl flow/top/eco_common.tcl
 	$(TOP_ECO_HOLD) CORNERS=slow RUN_LOG_NAME_STEM=7_0_eco_slew HOLD_STAGE_IN=7_0_routed HOLD_STAGE_OUT=7_0_eco_slew \
-	  HOLD_MODE_SDC=$(CURDIR)/constraints/symbol_aligner_func.sdc ECO_REPAIR=slew ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+	  HOLD_MODE_SDC=$(CURDIR)/constraints/symbol_aligner_func.sdc ECO_REPAIR=slew ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_LEAF_REACH=$(ECO_LEAF_REACH)
 
 # Nets with less setup slack at SS than the slowest delay cell takes there
 # (about 150 ps for an HB4xp67), in each mode, which the func session keeps

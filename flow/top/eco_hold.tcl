@@ -1,8 +1,9 @@
 # Repair on the routed top: slew, then hold, one session for each
-# The slew session (ECO_REPAIR=slew) loads the slow corner in mode func and
-# repairs slew against the extraction, since nets that met the flow's 35%
-# margin at global route reached up to 409 ps once routed (the lanes' metric
-# outputs into the tracking loop, top-signoff-11). The hold sessions follow.
+# The slew session (ECO_REPAIR=slew) loads the slow corner in mode func,
+# moves clock leaf drivers that stand far from their registers to them
+# (eco_common.tcl), and repairs slew against the extraction, since nets that
+# met the flow's 35% margin at global route reached up to 409 ps once routed
+# (the lanes' metric outputs into the tracking loop, top-signoff-11). The hold sessions follow.
 # Mode func loads the fast corner alone, for the reason given in hold.tcl,
 # and mode shift, which has no divided clock, both corners. Untouched
 # nets keep the extracted parasitics of the routed layout, and every net that
@@ -133,7 +134,10 @@ if {[info exists ::env(ECO_SETUP_NETS)]} {
 
 # Repair
 set_dont_use $::env(DONT_USE_CELLS)
+set moved_leaves {}
 if {$repair eq "slew"} {
+  set moved_leaves [move_far_leaf_drivers $block $::env(ECO_LEAF_REACH)]
+  puts "eco: [llength $moved_leaves] clock leaf drivers moved to their registers"
   puts "eco: [slew_violations] pins over the slew limit before"
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 } else {
@@ -162,6 +166,7 @@ foreach inst [$block getInsts] {
     dict set changed $inst 1
   }
 }
+foreach inst $moved_leaves { dict set changed $inst 1 }
 puts "eco: cells added by master: $added, $resized resized"
 
 # Legalize
