@@ -460,3 +460,48 @@ written by ``signoff run --record``.
      - none
      - 0 after detailed routing (56 min 54 s, 12 threads); 12 slew misses
      - 210 port delay cells
+   * - lane-cts-2
+     - lane
+     - clock tree trials on lane-route-5's placement (SLVT buffers, larger leaves, ICGx2 gates), placement parasitics
+     - mean ``clk_core`` arrival 289.0 (stock) to 208.8 (chosen), latest 305.0 to 220.5
+     -
+     -
+     -
+     -
+     - chosen settings taken into the lane's flow
+   * - top-eco-4
+     - top
+     - ECO of top-route-12: slew at SS against the extraction, hold func at FF, shift at SS and FF; sign-off slack and electrical only
+     - +22.2 (func, ``rx_valid[3]``)
+     -
+     - +4.0 at FF (shift)
+     - none
+     - 0 after the ECO route; 0 slew misses
+     - 139 ECO cells
+   * - top-signoff-12
+     - top
+     - whole sign-off run of top-route-12 after top-eco-4, recorded; fails only the TT clock slew of 12 loop registers (63.4 ps against 60)
+     - +22.2 (func, ``rx_valid[3]``); output +37.5; shift +27.6
+     - 0
+     - passes in both modes at every corner (+4.0 worst, shift at FF)
+     - none
+     - 0 (LVS, DRC and routing pass); 0 slew misses
+     - 6,074 um2 of the top's own cells
+   * - top-eco-5
+     - top
+     - ECO of top-route-12 again, clock leaf drivers moved to their registers first
+     -
+     -
+     - +16.5 at FF (func), +17.9 (shift) on the ECO's estimates
+     - none
+     - 0 after the ECO route
+     - 166 ECO cells
+   * - top-signoff-13
+     - top
+     - whole sign-off run of top-route-12 after top-eco-5, recorded; clocks pass, fails only one pin over the slew limit (323.9 ps at SS)
+     - +22.2 (func, ``rx_valid[3]``); output +37.5; shift +27.6
+     - 0
+     - passes in both modes at every corner (+3.8 worst, shift at FF)
+     - none
+     - 0 (LVS, DRC and routing pass); 1 slew miss
+     - 6,077 um2 of the top's own cells

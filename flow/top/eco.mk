@@ -38,10 +38,13 @@ $(TOP_ECO_RESULTS)/7_0_routed.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 	rm -f $(addsuffix /6_*,$(TOP_ECO_FOLDERS))
 	touch $@
 
-# Slew against the extraction at SS, mode func, to 10% under the limit, after
+# Slew against the extraction at SS, mode func, to 20% under the limit, after
 # the clock leaf drivers that stand over 25 um outside their registers' box
-# have moved to them (5 in top-route-12, 29 to 51 um out)
-ECO_SLEW_MARGIN ?= 10
+# have moved to them (5 in top-route-12, 29 to 51 um out). At 10%, nets that
+# the ECO route took again came out over it at sign-off: 312.2 ps at SS in
+# top-signoff-12, and a lane 7 metric output into the loop 323.9 ps against
+# 320 in top-signoff-13.
+ECO_SLEW_MARGIN ?= 20
 ECO_LEAF_REACH  ?= 25
 $(TOP_ECO_RESULTS)/7_0_eco_slew.odb: $(TOP_ECO_RESULTS)/7_0_routed.odb flow/top/eco_hold.tcl flow/top/eco_common.tcl
 	$(TOP_ECO_HOLD) CORNERS=slow RUN_LOG_NAME_STEM=7_0_eco_slew HOLD_STAGE_IN=7_0_routed HOLD_STAGE_OUT=7_0_eco_slew \
