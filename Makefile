@@ -70,6 +70,20 @@ lane-abstract: $(if $(filter 4_cts,$(VIEW_STAGE)),lane-cts,lane-final)
 	tail -n 5 $(LANE_WORK)/abstract_*.out; \
 	exit $$status
 
+# Clock tree trial on the placed lane (flow/lane/cts_trial.tcl): the tree
+# that CTS_TRIAL_ARGS builds, and its register arrivals at SS, with nothing
+# written back. Example, the lane's settings of run lane-cts-2:
+#   make lane-cts-trial CTS_TRIAL=chosen CTS_TRIAL_GATE=ICGx2_ASAP7_75t_SL \
+#     CTS_TRIAL_ARGS='-sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+#     -sink_clustering_max_diameter 40 -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}'
+CTS_TRIAL ?= trial
+.PHONY: lane-cts-trial
+lane-cts-trial:
+	test -n "$(CTS_TRIAL_ARGS)"
+	$(LANE_STAGE) NUM_CORES=1 CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/lane/cts_trial.tcl \
+	  RUN_LOG_NAME_STEM=cts_trial_$(CTS_TRIAL) CTS_TRIAL_ARGS='$(CTS_TRIAL_ARGS)' \
+	  CTS_TRIAL_GATE='$(CTS_TRIAL_GATE)' CTS_TRIAL_NO_DELAY='$(CTS_TRIAL_NO_DELAY)'
+
 # Pin placement of the built lane, kept by later lane builds
 PIN_SOURCE_ODB ?= $(LANE_RESULTS)/6_final.odb
 .PHONY: lane-pins
