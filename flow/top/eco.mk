@@ -45,11 +45,17 @@ $(TOP_ECO_RESULTS)/7_0_routed.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_f
 # top-signoff-12, and a lane 7 metric output into the loop 323.9 ps against
 # 320 in top-signoff-13.
 ECO_SLEW_MARGIN ?= 20
+# Nets over 200 um get repeaters as well. The slew session judges a net that
+# it changes on placement estimates at M6's resistance, and gave lane 4's
+# metric_energy[31], 250 um to its load in the loop, one BUFx24 at the lane
+# pin; routed, it reached 327.9 ps at SS (top-signoff-14).
+# The crossings' repeaters stand at most about 155 um apart, under it.
+ECO_MAX_WIRE_LENGTH ?= 200
 ECO_LEAF_REACH  ?= 25
 $(TOP_ECO_RESULTS)/7_0_eco_slew.odb: $(TOP_ECO_RESULTS)/7_0_routed.odb flow/top/eco_hold.tcl flow/top/eco_common.tcl
 	$(TOP_ECO_HOLD) CORNERS=slow RUN_LOG_NAME_STEM=7_0_eco_slew HOLD_STAGE_IN=7_0_routed HOLD_STAGE_OUT=7_0_eco_slew \
 	  HOLD_MODE_SDC=$(CURDIR)/constraints/symbol_aligner_func.sdc ECO_REPAIR=slew ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_LEAF_REACH=$(ECO_LEAF_REACH)
+	  ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH)
 
 # Nets with less setup slack at SS than the slowest delay cell takes there
 # (about 150 ps for an HB4xp67), in each mode, which the func session keeps

@@ -139,7 +139,7 @@ if {$repair eq "slew"} {
   set moved_leaves [move_far_leaf_drivers $block $::env(ECO_LEAF_REACH)]
   puts "eco: [llength $moved_leaves] clock leaf drivers moved to their registers"
   puts "eco: [slew_violations] pins over the slew limit before"
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -verbose
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
