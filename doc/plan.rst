@@ -307,6 +307,59 @@ repaired 100 ps deeper, and so is every other ``clk_quarter`` register that
 takes data from a bus register (about 1,600 in all, most of them in the
 tracking loop).
 
+Latency budget by level
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three attempts on the insertion delay so far each moved one part of the
+tree (the stock builder, a scripted trunk, branch wires repeated every
+100 um) and none moved it by much (850.6 ps for ``clk_core`` at SS, run
+top-scripts-10). The fourth attempt budgets every level at once. The
+figures are late arrivals at SS with the 5% derate, measured on
+top-route-12's final extraction (the flow's) along the clock path to
+lane 3's ``clk_core`` pin, and on lane-route-5 inside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - top-route-12 and lane-route-5
+     - Budget
+     - How
+   * - trunk, corner pin to the clock mux output
+     - 230 ps: port 11, two long-wire buffers of the repair 74, root BUFx8 62,
+       first level 29, mux 55
+     - 150 ps
+     - SLVT BUFx16f or BUFx24 drivers every 120 um or so on M7, built before
+       the tree builder runs; the mux stays
+   * - divider and divided-clock mux (``clk_half`` and ``clk_quarter``), which
+       the ``clk_core`` lane pins are padded to
+     - 70 to 95 ps of padding on each ``clk_core`` lane pin
+     - 100 ps
+     - unchanged: the lanes take both clocks within 30 ps of each other
+   * - band distribution, mux or divider to the lane pins
+     - 230 to 255 ps: split 36, root 34, one BUFx12 for four lane drivers
+       57, its wire to them 110 to 135, lane driver 20
+     - 120 ps
+     - one SLVT driver for each pair of lanes, so that no stage drives more
+       than about 150 um
+   * - lane tree, pin to sinks
+     - 279 ps at the latest ``clk_core`` register, 259 ps mean (lane-route-5,
+       on lane-signoff-5's extraction)
+     - 200 ps
+     - SLVT BUFx16f leaves of up to 30 registers within 40 um, and the clock
+       gates as ICGx2 in SLVT: on the placed lane the mean went from 289 to
+       209 ps and the latest from 305 to 221 ps (run lane-cts-2)
+   * - total to the latest lane register
+     - about 850 ps
+     - 570 ps
+     -
+
+The top's own registers then no longer need a chain of padding buffers to
+reach the lanes' arrival (22 BUFx4 on the ``clk_core`` register branch of
+top-route-12): they are tapped from the band distribution at the lane pins'
+level and given a tree of the lane tree's depth. The lane part is built
+first (lane-cts-2), since its views set what the top balances to.
+
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -110,5 +110,10 @@ stays far under its 25% limit.
 These are placement estimates: on lane-route-5 the routed tree read 259 ps
 mean and 279 ps at the latest register against 289 and 305 here, so the
 routed lane should land near 190 and 200 ps. The chosen settings are in the
-lane's flow (config.mk CTS_ARGS, pre_cts.tcl for the gates); the lane
-rebuilt with them from this placement is lane-route-6.
+lane's flow (config.mk CTS_ARGS, pre_cts.tcl for the gates). The lane's
+rebuild with them from this placement (lane-route-6, ``build/flow_lane_13``)
+reached global route with setup -4.1 ps on one endpoint and hold +13.0 ps
+after the flow's repairs (lane-route-5 at the same stage: +0.0 ps and
+-21.8 ps), with 8,196 hold cells after the tree against 8,216. Its first
+detailed route was stopped by the kernel for memory beside the top's ECO
+route, and it had not been routed again when this was written.

@@ -505,3 +505,30 @@ written by ``signoff run --record``.
      - none
      - 0 (LVS, DRC and routing pass); 1 slew miss
      - 6,077 um2 of the top's own cells
+   * - top-eco-6
+     - top
+     - ECO of top-route-12 a third time, slew session 20% under the limit
+     -
+     -
+     - +16.5 at FF (func), +17.9 (shift) on the ECO's estimates
+     - none
+     - 0 after the ECO route (445 nets)
+     - 212 ECO cells
+   * - top-signoff-14
+     - top
+     - whole sign-off run of top-route-12 after top-eco-6, recorded; fails only one pin over the slew limit (327.9 ps at SS, a 250 um lane output into the loop)
+     - +19.6 (func, ``rx_valid[3]``); output +37.5; shift +27.6
+     - 0
+     - passes in both modes at every corner (+4.2 worst, shift at FF)
+     - none
+     - 0 (LVS, DRC and routing pass); 1 slew miss
+     - 6,088 um2 of the top's own cells
+   * - top-scripts-14
+     - top
+     - own scripts on top-signoff-14 (flat, ratio groups, clock tree, insertion, divider, scan shift, floorplan; views not run)
+     - +3.3 flat (func, SS, inside lane 3); shift +27.6
+     -
+     - +2.0 at FF flat (lane 3); shift +10.2 at FF; 36 of 36 ratio groups pass
+     -
+     -
+     -

@@ -13,16 +13,16 @@ aligner_lane,synth_cells,55155
 aligner_lane,timed_endpoints,33561
 aligner_lane,wire_length_um,209897
 symbol_aligner,bench_lane_samples_per_cycle,1
-symbol_aligner,cell_area_um2,6077.1
+symbol_aligner,cell_area_um2,6087.86
 symbol_aligner,core_area_um2,173893
 symbol_aligner,die_area_um2,174903
 symbol_aligner,excepted_endpoints,3334
 symbol_aligner,exceptions,18
-symbol_aligner,hold_slack_ns,0.003801
+symbol_aligner,hold_slack_ns,0.004203
 symbol_aligner,max_delays_ns,18.705
 symbol_aligner,period_ns,0.941
-symbol_aligner,power_mw,381.662
-symbol_aligner,setup_slack_ns,0.022178
+symbol_aligner,power_mw,381.66
+symbol_aligner,setup_slack_ns,0.0196
 symbol_aligner,synth_cells,31978
 symbol_aligner,timed_endpoints,32208
-symbol_aligner,wire_length_um,938094
+symbol_aligner,wire_length_um,938124

@@ -57,6 +57,15 @@ export PLACE_DENSITY       = 0.72
 export BUFFER_PORTS_ARGS   = -buffer_cell BUFx4_ASAP7_75t_L
 
 # Clock tree
+# The tree's share of the insertion delay (plan, Insertion delay and skew)
+# calls for SLVT buffers of the larger drives, leaves of up to 30 registers
+# within 40 um, and clock gates sized up before the tree is built
+# (pre_cts.tcl). Stock settings gave 289 ps of mean clk_core arrival at SS on
+# placement parasitics, these 209 ps (run lane-cts-2).
+export PRE_CTS_TCL  = $(LANE_FLOW)/pre_cts.tcl
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
+                      -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+                      -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export CTS_PAD_CLOCKS = clk_half clk_core
 export CTS_PAD_BUFFER = BUFx4_ASAP7_75t_L

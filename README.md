@@ -10,37 +10,38 @@ window. It is built on ASAP7 for 1.0625 GHz at SS (0.63 V, 100 C) as a top
 level `symbol_aligner` with eight hardened `aligner_lane` partitions and 32
 SRAM banks.
 
-![Routed top by unit: lanes and banks outlined, cells coloured by unit, M6 and M7 faint (run top-route-12 before its ECO; the M6 bands of the crossings run across the lanes)](runs/layout_top.png)
+![Routed top by unit: lanes and banks outlined, cells coloured by unit, M6 and M7 faint (run top-route-12 after its ECO top-eco-6, the layout of top-signoff-14; the M6 bands of the crossings run across the lanes)](runs/layout_top.png)
 
 The lane is signed off on its rebuilt layout (lane-route-5, nine scan
 chains, the crossing share between its two clocks): its whole sign-off run
 lane-signoff-5 ends `SIGNOFF PASS`. The top is **not signed off**. Its last
-whole sign-off run is top-signoff-11, on top-route-10 after its hold ECO
-(top-eco-3) and the lane's final views, at commit 4c0026b, which ends
-`SIGNOFF OPEN`: every failing item is under a row of `signoff/pending`. LVS,
-DRC, the grid, IR drop, the clock, macro and routing checks, hold in both
-modes at every corner, the gate-level runs, power and mutants pass, and
-setup on the lane crossings and slew fail. The next top, top-route-12,
-plans the crossings in bands over the lanes' height (plan, Lane port
-budgets), and sign-off's timing and electrical checks alone pass every
-setup check on it in both modes at every corner (+22.1 ps at SS before its
-ECO); no whole sign-off run of it has been recorded yet. Figures are at SS (0.63 V,
-100 C) unless a corner is named.
+whole sign-off run is top-signoff-14, on top-route-12 after its post-route
+ECO (top-eco-6, commit 17ac614), and it ends `SIGNOFF FAIL` on one pin: the
+loop's input from lane 4's `metric_energy[31]` reaches 327.9 ps of slew at
+SS against 320, behind a 250 um wire. Every other check passes, among them
+every setup and hold check in both modes at every corner (setup +19.6 ps at
+SS), the clock checks, LVS, DRC, IR drop, the gate-level runs and the
+mutants. The ECO now buffers every net over 200 um (commit 56ab5c2); its run
+on top-route-12 had not ended when this was written. The clock insertion
+delay and the divided clocks' skew miss their targets in the project's own
+reports (top-scripts-14), and a fourth attempt on the insertion delay has
+begun with the lane's tree (lane-cts-2). Figures are at SS (0.63 V, 100 C)
+unless a corner is named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, SS | 1.0625 GHz (941 ps) | lane +0.3 ps; top -47.8 ps on `rx_` into the far lanes (13 endpoints), -49.6 ps on six `fft_` outputs of lane 0 in the last whole run; +22.1 ps on top-route-12 before its ECO (sign-off's slack check alone) | lane-signoff-5, top-signoff-11, top-route-12 |
-| Hold, FF | 0 ps | lane +10.0 ps (func), +7.1 ps (shift); top +13.6 ps (func), +1.3 ps (shift), and every other corner passes (+1.1 ps worst, shift at TT) | lane-signoff-5, top-signoff-11 |
+| Clock, SS | 1.0625 GHz (941 ps) | lane +0.3 ps; top +19.6 ps (`rx_valid[3]` into lane 3), outputs +37.5 ps, mode shift +27.6 ps | lane-signoff-5, top-signoff-14 |
+| Hold, FF | 0 ps | lane +10.0 ps (func), +7.1 ps (shift); top +16.7 ps (func), +4.2 ps (shift), and every other corner passes | lane-signoff-5, top-signoff-14 |
 | Throughput | 1 sample per lane per clk_core cycle | 1.000000 | lane-signoff-5 (bench `workload`) |
-| Setup / hold uncertainty | 30, 55, 110, 120 ps / 10 ps | in the SDC of both levels, passed by sign-off's sdc check; the lane adds 70 / 45 ps between its two clocks | lane-signoff-5, top-signoff-11 |
-| Insertion delay from the corner pin | 595 ps core, 714 ps divided | 850.6 ps (clk_core), 884.5 ps (clk_half), 927.1 ps (clk_quarter), flat on the routed top | top-scripts-10 |
-| Skew | 100 ps in a domain, 100 ps core to divided | lane 38 ps in clk_core, -3 to +37 ps at crossing flops; top flat 85.4 ps in clk_core, 183.3 ps in clk_half, 134.0 ps in clk_quarter, -11.8 to +72.9 ps at crossing flops | lane-scripts-5, top-scripts-10 |
+| Setup / hold uncertainty | 30, 55, 110, 120 ps / 10 ps | in the SDC of both levels, passed by sign-off's sdc check; the lane adds 70 / 45 ps between its two clocks | lane-signoff-5, top-signoff-14 |
+| Insertion delay from the corner pin | 595 ps core, 714 ps divided | 834.0 ps (clk_core), 912.3 ps (clk_half), 925.9 ps (clk_quarter), flat on the routed top | top-scripts-14 |
+| Skew | 100 ps in a domain, 100 ps core to divided | lane 38 ps in clk_core, -3 to +37 ps at crossing flops; top flat 62.6 ps in clk_core, 206.7 ps in clk_half, 142.5 ps in clk_quarter, -15.8 to +74.0 ps at crossing flops | lane-scripts-5, top-scripts-14 |
 | Lane starting utilization | 58% | 58.1% (fixed outline 137.862 x 85.86 um) | lane-route-5 |
-| Outline | top 174,904 um2, lane 11,837 um2 | top 591.448 x 295.72 um (174,903 um2), lane 137.862 x 85.86 um (11,836.8 um2) | lane-signoff-5, top-signoff-11 |
+| Outline | top 174,904 um2, lane 11,837 um2 | top 591.448 x 295.72 um (174,903 um2), lane 137.862 x 85.86 um (11,836.8 um2) | lane-signoff-5, top-signoff-14 |
 | Top plain channels | at most 12 um | 12.0 um, slot gaps 9.6 um | top-cts-1 (floorplan) |
 | SLVT share | at most 25% of cells | lane 1.0%; top 17.5% of its own cells, routed | lane-route-5, top-route-6 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.25%; top 1.18% (VSS), 1.07% (VDD) | lane-signoff-5, top-signoff-11 |
-| Power | no limit | lane 23.89 mW, top 382.5 mW in the workload | lane-signoff-5, top-signoff-11 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.25%; top 1.18% (VSS), 1.07% (VDD) | lane-signoff-5, top-signoff-14 |
+| Power | no limit | lane 23.89 mW, top 381.7 mW in the workload | lane-signoff-5, top-signoff-14 |
 | Scan chains | at most 1,000 flops | lane 915 to 916 in nine chains, top's own 936 to 937 in six, all 78 shifted on the final netlist | lane-route-5, top-scripts-10 |
 | Lane cells (estimate) | about 27,000 | 55,155 at synthesis, 66,530 at sign-off | lane-signoff-5 |
 | Top's own cells (estimate) | about 17,000 | 36,209 placed | top-route-2 |
@@ -82,59 +83,39 @@ had read the lane's pins up to 116 ps optimistic: on top-route-6, `rx_` into
 lane 4 read -43.3 ps on them and -94.9 ps flat, and reads -93.7 ps on the new
 views. The top's own views are made the same way, for chip integration.
 
-Top-route-10 carries every top-side fix so far, built from synthesis. The
-test inputs have port buffers and `scan_en` a tree, the `scan_clk` branch to
-the bus registers is padded at its mux, the lanes' `clk_half` pins are
-repaired 40 ps deeper for hold, and the outer lanes' own `rx_` ports stand
-on the free edge next to the crossing ports, with their hold delay between
-port and port buffer. The hold ECO on the routed database is now a stage of
-`make signoff` (`make top-eco`), and sign-off and the hand-off read its
-layout. Against top-signoff-8, top-signoff-10 passes the outer lanes' `rx_`
-setup (was -67.3 ps), func hold at FF (was -12.3 ps), shift hold at FF (was
--21.8 ps), the `scan_clk` port skew (was 571 ps against 500) and the
-`scan_en` slew (was 5,752 pins). What failed in top-signoff-10 and
-top-signoff-11:
+The top's layout is top-route-12, built from synthesis with every top-side
+fix so far (top-route-10's test port buffers, `scan_en` tree, `scan_clk`
+padding and outer-lane ports, and the crossing bands). Each lane's 36
+crossing nets have a band of the lane row's height, with their ports spread
+evenly over it and their repeaters at the ports' height, so that the three
+groups over a lane hold three bands and no crossing runs beside the lanes on
+M2 or M4; the crossings' setup misses of top-signoff-11 (-47.8 ps on `rx_`,
+-49.6 ps on `fft_`) became +19.6 and +37.5 ps (top-signoff-14). The post-route ECO
+(`make top-eco`, a stage of `make signoff`) moves clock leaf drivers that
+stand over 25 um from their registers to them, repairs slew at SS against
+the extraction to 20% under the limit and buffers nets over 200 um, repairs
+hold in mode func at FF keeping the setup-critical nets, and mode shift at
+SS and FF, then routes the touched nets. Its runs on top-route-12
+(top-eco-4 to top-eco-6) left one miss at a time for sign-off: the TT clock
+slew of twelve loop registers behind a far leaf buffer (top-signoff-12),
+then one rerouted lane output at 323.9 ps (top-signoff-13), then the
+250 um lane output of top-signoff-14.
 
-* In top-signoff-10, setup -48.4 ps from the divider's reset synchronizer
-  into its counter, through a hold cell that the ECO added at FF where the
-  path had no hold miss, and `scan_in[77]` 29.4 ps short of hold at SS,
-  which the FF-only shift session left. The ECO now keeps the nets with
-  under 150 ps of setup slack at SS from its func repair and repairs mode
-  shift at both corners. Run again (top-eco-3), it gives top-signoff-11, in
-  which every hold check passes and the divider's path is clean.
-* Setup -47.8 ps on `rx_` pins of the far lanes and -49.6 ps on six `fft_`
-  outputs (top-signoff-11), where the global router took crossings down
-  beside the lanes onto M2 or M4 (60 to 107 ps of wire a stage, against
-  about 25 ps on M6), on top of the derates on about 900 ps of clock tree (plan, Lane port budgets).
-  Taking those layers away beside the lanes moved the detours to other nets
-  (top-grt-11): the 108 crossings of a lane row share the 17 um of the
-  lanes' `rx_` pins on M6, so the crossings need ports and repeaters spread
-  over the lane's height.
-* 37 slew misses: the ends of those crossings at the east edge, a few
-  tracking loop nets and one scan hop in lane 4's bank controller.
-
-Top-route-12 (top-grt-12, top-route-12) gives each lane's 36 crossing nets a
-band of the lane row's height, with their ports spread evenly over it and
-their repeaters at the ports' height, so that the three groups over a lane
-hold three bands; the outer lanes' own ports take the band that no crossing
-uses on their edge. Its global route has no overflow and one crossing net
-with a guide on M2 or M4 (top-route-10 had about 200). A wide M6 rule on the
-crossings (0.16 um) did not fit the global router and is not used. The
-placement repair now frees `scan_in` as well as `scan_en`, which buffers the
-top's first chain, and the ECO has a slew session against the extraction at
-SS ahead of its hold sessions (`make top-eco`). Sign-off's slack and
-electrical checks on the routed top before the ECO: every setup check
-passes (func +22.1 ps at SS on `rx_valid[3]`, outputs +37.5 ps, shift
-+27.7 ps), func hold passes at every corner, shift hold misses by 10.7 ps
-on four AHB address endpoints, which the ECO's shift session repairs, and
-12 loop pins are over the slew limit, which its slew session repairs.
-
-The clock insertion targets are missed by about 256 ps (clk_core), 171 ps
-(clk_half) and 213 ps (clk_quarter) in top-scripts-10. The trunk, the branch
-to the lane pins and the lanes' own trees each take about 240 ps. The stock
-tree builder, a scripted trunk (top-route-3's trial) and repeated branch
-wires (top-route-4) have not changed that, and the lane's tree was not
-changed in lane-route-5.
+The project's own reports on top-route-12 after top-eco-6 (top-scripts-14):
+all 36 ratio groups of the three synchronous clocks pass at SS and FF (two
+failed in top-scripts-10). The clock insertion delay is 834.0 ps for
+`clk_core`, 912.3 ps for `clk_half` and 925.9 ps for `clk_quarter` against
+595 and 714 ps, and the divided clocks' skew is 206.7 and 142.5 ps against
+100. Along the clock path of top-route-12 the trunk to the clock mux takes
+about 230 ps, the band distribution to the lane pins 230 to 255 ps, the
+padding of the `clk_core` lane pins to the divided ones 70 to 95 ps, and
+the lane's own tree up to 279 ps. The stock tree builder, a scripted trunk
+(top-route-3's trial) and repeated branch wires (top-route-4) did not move
+it. The fourth attempt budgets every level at once (plan, Latency budget by
+level, 570 ps in all); its lane part, SLVT tree buffers, larger leaves and
+larger clock gates, took the lane's mean `clk_core` arrival from 289 to
+209 ps on placement parasitics (lane-cts-2), and the lane is being rebuilt
+with it.
 
 The project's own scripts (`make signoff-scripts`) give the ratio groups of
 the three synchronous clocks at SS and FF, the insertion-delay report for the
