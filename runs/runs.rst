@@ -532,3 +532,12 @@ written by ``signoff run --record``.
      -
      -
      -
+   * - top-eco-7
+     - top
+     - ECO of top-route-12 a fourth time, nets over 200 um buffered; sign-off slack, electrical and clocks only, all three pass
+     - +11.6 (func, ``carrier_enable[15]`` into lane 7); output +37.5; shift +27.6
+     -
+     - passes in both modes at every corner (+6.2 worst, shift at FF)
+     - none
+     - 0 after the ECO route (531 nets); 0 slew misses
+     - 255 ECO cells

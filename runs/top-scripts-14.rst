@@ -45,6 +45,12 @@ row keeps top-scripts-10's figures.
    * - Divider simulation, RTL and final netlist
      - passes
      - passes (17 of 17 each; clock and reset bench 60 of 60)
+   * - Scan shift through every chain, final netlist
+     - 78 of 78
+     - 78 of 78 (1,033 cycles of a random pattern), and both self-tests caught
+   * - Floorplan, pin and chain check
+     - passes
+     - passes
 
 Every flat check and every ratio group passes in both modes at SS and FF,
 so the pending rows of flat timing and ratio paths are out. The clock

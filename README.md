@@ -21,8 +21,11 @@ loop's input from lane 4's `metric_energy[31]` reaches 327.9 ps of slew at
 SS against 320, behind a 250 um wire. Every other check passes, among them
 every setup and hold check in both modes at every corner (setup +19.6 ps at
 SS), the clock checks, LVS, DRC, IR drop, the gate-level runs and the
-mutants. The ECO now buffers every net over 200 um (commit 56ab5c2); its run
-on top-route-12 had not ended when this was written. The clock insertion
+mutants. The ECO now buffers every net over 200 um as well (commit
+56ab5c2). On its run on top-route-12 (top-eco-7), sign-off's slack,
+electrical and clock checks alone pass (setup +11.6 ps at SS, hold +6.2 ps
+at FF, no pin over the slew limit); its whole sign-off run had not ended
+when this was written, so the top is not signed off. The clock insertion
 delay and the divided clocks' skew miss their targets in the project's own
 reports (top-scripts-14), and a fourth attempt on the insertion delay has
 begun with the lane's tree (lane-cts-2). Figures are at SS (0.63 V, 100 C)
@@ -42,7 +45,7 @@ unless a corner is named.
 | SLVT share | at most 25% of cells | lane 1.0%; top 17.5% of its own cells, routed | lane-route-5, top-route-6 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.25%; top 1.18% (VSS), 1.07% (VDD) | lane-signoff-5, top-signoff-14 |
 | Power | no limit | lane 23.89 mW, top 381.7 mW in the workload | lane-signoff-5, top-signoff-14 |
-| Scan chains | at most 1,000 flops | lane 915 to 916 in nine chains, top's own 936 to 937 in six, all 78 shifted on the final netlist | lane-route-5, top-scripts-10 |
+| Scan chains | at most 1,000 flops | lane 915 to 916 in nine chains, top's own 936 to 937 in six, all 78 shifted on the final netlist | lane-route-5, top-scripts-14 |
 | Lane cells (estimate) | about 27,000 | 55,155 at synthesis, 66,530 at sign-off | lane-signoff-5 |
 | Top's own cells (estimate) | about 17,000 | 36,209 placed | top-route-2 |
 | SRAM banks | 32 | 32 | |
@@ -99,7 +102,8 @@ SS and FF, then routes the touched nets. Its runs on top-route-12
 (top-eco-4 to top-eco-6) left one miss at a time for sign-off: the TT clock
 slew of twelve loop registers behind a far leaf buffer (top-signoff-12),
 then one rerouted lane output at 323.9 ps (top-signoff-13), then the
-250 um lane output of top-signoff-14.
+250 um lane output of top-signoff-14, which top-eco-7's long-wire buffering
+clears.
 
 The project's own reports on top-route-12 after top-eco-6 (top-scripts-14):
 all 36 ratio groups of the three synchronous clocks pass at SS and FF (two
