@@ -41,8 +41,14 @@ lane-place: lane-floorplan
 lane-global-place: lane-floorplan
 	$(LANE_STAGE) $(LANE_RESULTS)/3_3_place_gp.odb
 
+# Mode shift's hold is repaired after the tree in a session of its own,
+# since the flow's stages time mode func alone.
 lane-cts: lane-place
 	$(LANE_STAGE) cts
+	test $(LANE_RESULTS)/4_2_hold_shift.odb -nt $(LANE_RESULTS)/4_1_cts.odb || { \
+	  $(LANE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/lane/hold_shift.tcl RUN_LOG_NAME_STEM=4_2_hold_shift \
+	    HOLD_MODE_SDC=$(CURDIR)/constraints/aligner_lane_shift.sdc && \
+	  cp $(LANE_RESULTS)/4_2_hold_shift.odb $(LANE_RESULTS)/4_cts.odb; }
 
 lane-route: lane-cts
 	$(LANE_STAGE) route

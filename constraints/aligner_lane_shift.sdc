@@ -11,8 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable held high while shifting; this also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that every scan flop is timed on its shift path and on its capture path,
+# and every clock gate passes scan_clk. Held at 1, an ASAP7 clock gate passes no rising edge in the
+# timer, which left every gated register unclocked here.
 
 # Derates
 set_timing_derate -early 0.95
@@ -31,7 +32,7 @@ set_max_fanout 32 [current_design]
 # The top runs its scan nets from the south test pins across the die with
 # repeaters, which takes well under 2 ns, a fifth of the shift period.
 set outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports {rx_* ring_rsp_* metric_ack update_* cfg_* rst_core_n rst_half_n scan_in*}]
+set data_inputs [get_ports {rx_* ring_rsp_* metric_ack update_* cfg_* rst_core_n rst_half_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]

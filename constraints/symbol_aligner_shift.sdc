@@ -15,10 +15,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# test_mode high selects scan_clk at the four clock muxes. scan_en high shifts the chains and opens every
-# clock gate.
+# test_mode high selects scan_clk at the four clock muxes. scan_en is left free, so that every scan flop
+# is timed on its shift path and on its capture path, and every clock gate passes scan_clk. Held at 1,
+# an ASAP7 clock gate passes no rising edge in the timer, which left every gated register unclocked here.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Derates
 set_timing_derate -early 0.95
@@ -38,7 +38,7 @@ set_max_transition 320 [current_design]
 # Chains and every other port, scan_clk
 # The lanes take 2 ns outside their pins. The tester gets 1.5 ns of it, the top's wire the rest.
 set outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports {rx_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in*}]
+set data_inputs [get_ports {rx_* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_en scan_in*}]
 set_input_delay {*}$outside -max 1500 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 1500 [all_outputs]

@@ -182,5 +182,9 @@ argument.
      - Chain report of top-route-6; the scan shift simulation through every chain of the next build.
    * - Launch-off-capture at speed cannot be delivered with the block's two modes: with ``test_mode`` low the free-running ``clk_core`` gives 10 or 11 edges in a 10 ns tester cycle, and the divided clocks restart only after the ``clk_core`` synchronizer, so the number of capture edges in each domain varies by pattern.
      - serious
-     - The block has no at-speed capture. A capture pulse is a ``scan_clk`` edge with ``test_mode`` high and ``scan_en`` low, and mode shift times the functional paths for it, since the scan flops' D checks do not depend on the enable. Mode func is functional operation and holds ``scan_en`` and ``scan_in`` low. Because mode func's SDC is also the flow's, the flow then left ``scan_en`` and the lane chains' ``scan_in`` ports without buffers (5,707 scan enable pins at 91.6 ns of slew in top-signoff-7). The flow now buffers those ports ahead of placement and lifts the case analysis on ``scan_en`` for the resizer, not yet built. Still open: mode shift holds ``scan_en`` high, so the enable's own change between shift and capture is not timed.
-     - Plan and interface specification (Scan). Not yet covered by a run; a shift mode with ``scan_en`` free needs the lane's and the top's hold repair in that mode first.
+     - The block has no at-speed capture. A capture pulse is a ``scan_clk`` edge with ``test_mode`` high and ``scan_en`` low, and mode shift times the functional paths for it, since the scan flops' D checks do not depend on the enable. Mode func is functional operation and holds ``scan_en`` and ``scan_in`` low. Because mode func's SDC is also the flow's, the flow then left ``scan_en`` and the lane chains' ``scan_in`` ports without buffers (5,707 scan enable pins at 91.6 ns of slew in top-signoff-7). The flow now buffers those ports ahead of placement and lifts the case analysis on ``scan_en`` for the resizer, not yet built. Mode shift now leaves ``scan_en`` free, so the enable's own change between shift and capture is timed (next row).
+     - Plan and interface specification (Scan), and both levels' sign-off in mode shift.
+   * - Mode shift held ``scan_en`` at 1. An ASAP7 clock gate whose SE is held at 1 passes no rising edge in the timer, so 34,236 of the top's 71,668 register clock pins and 3,718 of the lane's 8,242 had no clock in that mode, and their scan hops and capture paths were neither repaired nor signed off in mode shift. The capture paths into the loop had missed hold there by 57.4 and 30.8 ps before.
+     - serious
+     - Mode shift leaves ``scan_en`` free at both levels and times it as a port against ``scan_clk``, so every flop's shift and capture paths and every gated register are timed, repaired by the top's mode shift hold repair and signed off.
+     - The mode clocks check on both levels' netlists in CI (under the earlier constraints 3,718 of the lane's register clock pins and 34,232 of the top's synthesized netlist took no rising edge, none now), and both levels' sign-off in mode shift.

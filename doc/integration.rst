@@ -406,7 +406,11 @@ still high, so the block has no at-speed capture. ``scan_en`` must settle
 within one ``scan_clk`` period before the capture edge. ``test_mode`` reaches the divider through a ``clk_core`` synchronizer,
 so both divided clocks restart together on a ``clk_core`` edge after shift.
 In mode shift all ports are timed against ``scan_clk`` with 1.5 ns outside the
-block for the tester, on inputs and outputs alike.
+block for the tester, on inputs and outputs alike. The delivered mode shift
+constraints leave ``scan_en`` free, so they time the shift and the capture
+paths of every flop, every register behind a clock gate and the change of
+``scan_en`` itself. Holding ``scan_en`` at 1 there would leave the gated
+registers without a clock in the timer.
 
 Where a chain crosses from one clock tree to another, the stitch inserts a
 lockup latch (``scan_lockup_*``), transparent while its clock is low. The
@@ -550,6 +554,4 @@ section. In short:
   ``clk_quarter`` (134.0 ps) (top-scripts-10),
 * the flat misses: setup -50.5 ps at SS on ``fft_data[10]``, 1.0 ps worse
   than sign-off's reading, hold -0.9 ps at FF inside lane 4 on ``clk_half``,
-  and mode shift as sign-off reads it (top-scripts-10),
-* the change of ``scan_en`` between shift and a capture pulse, which neither
-  mode times (design review, Scan).
+  and mode shift as sign-off reads it (top-scripts-10).

@@ -794,13 +794,17 @@ port buffer of the top's first chain had driven its first flop, in lane 4's
 bank controller 370 um away, at 666 ps of slew (top-signoff-11).
 
 The block has no at-speed capture. A capture pulse is a ``scan_clk`` edge
-with ``test_mode`` high and ``scan_en`` low, and mode shift times the
-functional paths for it too, because the scan flops' D checks do not depend
-on the enable. ``scan_in`` is sampled only while the chains shift. Mode func
-is functional operation, so it holds ``scan_en`` and ``scan_in`` low at both
-levels, and mode shift times the chains from the ports. Mode shift holds
-``scan_en`` high, so the enable's own change between shift and capture is not
-timed (design review). The scan hops between flops are still timed and repaired at
+with ``test_mode`` high and ``scan_en`` low. Mode shift leaves ``scan_en``
+free, so it times every scan flop on its shift path and on its capture path,
+and the enable's own change between shift and capture. Held at 1, the enable
+would stop every clock gate in the timer, since an ASAP7 clock gate whose SE
+is held at 1 passes no rising edge there, and the registers behind the gates
+(about half of the top's) would have no clock in mode shift. The project's
+mode clocks check counts, on both levels' netlists, every register clock pin
+that takes no rising edge in a mode, and fails on any. ``scan_in`` is sampled
+only while the chains shift. Mode func is functional operation, so it holds
+``scan_en`` and ``scan_in`` low at both levels, and mode shift times the
+chains from the ports. The scan hops between flops are still timed and repaired at
 ``clk_core`` in mode func, because the scan flops' SI checks do not depend on
 the enable. Held free, ``scan_en`` took the lane's 45 ps crossing share into
 every ``clk_half`` flop's SE pin, which the repair could not meet (102

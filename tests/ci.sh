@@ -66,6 +66,7 @@ top_results=build/flow_top/results/asap7/symbol_aligner/base
 step lane_early signoff run signoff/aligner_lane.toml --early "$lane_results/3_3_place_gp.odb" --out "$out/lane_early"
 step top_early signoff run signoff/symbol_aligner.toml --early "$top_results/1_2_yosys_early.v" --out "$out/top_early"
 step lane_floorplan make lane-check LANE_CHECK_DB="$root/$lane_results/3_3_place_gp.odb"
+step mode_clocks make mode-clocks SCRIPTS_OUT="$out/mode_clocks"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -100,13 +100,6 @@ proc read_mode {} {
   set ::clock_tree_built 1
   read_sdc [input_file $::env(TIMING_SDC) "SDC"]
   if {![llength [all_clocks]]} { error "$::env(TIMING_SDC) defines no clock" }
-
-  # The timer passes no rising edge through a clock gate whose SE is held
-  # at 1, which left every gated register of mode shift untimed. The enable
-  # is released here, since the scan flops' checks do not depend on it.
-  if {[string match *_shift.sdc $::env(TIMING_SDC)] && [llength [get_ports -quiet scan_en]]} {
-    unset_case_analysis [get_ports scan_en]
-  }
 }
 
 # Port budgets set aside, so that clock filters give register-to-register paths alone

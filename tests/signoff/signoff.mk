@@ -37,6 +37,26 @@ TOP_LAYOUT = --design symbol_aligner --netlist $(TOP_CHECK_NETLIST) \
   --sdc func=$(TOP_CHECK_SDC_FUNC) --sdc shift=$(TOP_CHECK_SDC_SHIFT) \
   --clocks "clk_core clk_half clk_quarter"
 
+# Every register clock pin takes a rising edge in both modes at both levels,
+# on the synthesized netlists (CI)
+MODE_LANE_NETLIST ?= $(LANE_RESULTS)/1_2_yosys.v
+MODE_TOP_NETLIST  ?= $(TOP_RESULTS)/1_2_yosys_early.v
+.PHONY: mode-clocks
+mode-clocks:
+	mkdir -p $(SCRIPTS_OUT)
+	status=0; \
+	for mode in func shift; do \
+	  for level in aligner_lane symbol_aligner; do \
+	    netlists="$(MODE_LANE_NETLIST)"; \
+	    [ $$level = symbol_aligner ] && netlists="$(MODE_TOP_NETLIST) $(MODE_LANE_NETLIST)"; \
+	    log=$(SCRIPTS_OUT)/mode_clocks_$${level}_$$mode.log; \
+	    MODE_DESIGN=$$level MODE_NETLISTS="$$netlists" MODE_SDC=$(CURDIR)/constraints/$${level}_$$mode.sdc \
+	      sta -no_splash -exit $(SCRIPTS_DIR)/mode_clocks.tcl > $$log 2>&1 || status=1; \
+	    grep -v '^Warning' $$log | tail -n 12; \
+	  done; \
+	done; \
+	exit $$status
+
 LANE_SCRIPTS = lane-ratio-paths lane-clock-tree lane-scan-shift
 TOP_SCRIPTS  = top-ratio-paths top-insertion top-clock-tree top-flat-timing top-divider top-scan-shift top-floorplan \
                top-views

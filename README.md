@@ -160,7 +160,9 @@ lock,design,bench,coverage,mutants` at both levels side by side, the model
 tests, the lane-alone throughput test, the four-state divider and reset
 simulations, the lane's flow through global placement with `signoff run
 --early` on it, `signoff run --early` on the top's synthesized netlist, and the
-floorplan and scan check on the placed lane.
+floorplan and scan check on the placed lane, and the mode clocks check, which
+fails if any register clock pin of either level's synthesized netlist takes
+no rising edge in mode func or mode shift.
 
 ## Layout of the repository
 
