@@ -349,7 +349,7 @@ After ``rst_n`` is released, software:
 #. sets the carriers' bits in ``CONTROL`` (0x010).
 
 Each enabled carrier seeds at its next ``rx_sop``, measures from its second
-symbol and sends its first window from the symbol after the seed. Only 32-bit
+symbol and sends its first window from the seeding symbol itself. Only 32-bit
 accesses to word addresses are served.
 
 A carrier's timing is held to plus or minus 224 samples, which the

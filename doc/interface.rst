@@ -132,15 +132,16 @@ Deframer input
 A sample is accepted in a ``clk_core`` cycle in which ``rx_valid`` is high and
 the datapath is out of reset. ``rx_carrier`` must alternate between accepted
 samples. A valid sample whose carrier equals that of the previous accepted
-sample is dropped and sets the lane's alternation error bit. The lane
-sustains a valid sample on every cycle.
+sample is dropped and sets the lane's alternation error bit, which stays set
+until ``rst_n``. The lane sustains a valid sample on every cycle.
 
 ``rx_sop`` marks a symbol's first prefix sample and ``rx_ecp`` is read only
 with it. The deframer is expected to mark every symbol. The first ``rx_sop``
 of an enabled carrier seeds that carrier's symbol reference. An ``rx_sop``
 that arrives where the reference does not predict it (the previous
 ``rx_sop`` plus that symbol's length) re-seeds the reference and abandons a
-capture in progress. A capture that has already closed is kept and sends its
+capture in progress. A capture that has latched its timing but not yet opened
+is dropped as well. A capture that has already closed is kept and sends its
 record. A missing ``rx_sop`` also re-seeds at the next one that arrives.
 
 Timing state
@@ -162,9 +163,12 @@ written by the update port. All three are zero after reset.
 Timing search
 -------------
 
-For symbol n+1 the lane latches the shadow ``T`` as ``T_cap`` when carrier
-sample index 2,048 of symbol n is accepted. The capture of symbol n+1 opens at
-index ``T_cap - L/2`` relative to symbol n+1's ``rx_sop``. A negative index is
+For symbol n+1 the lane latches the shadow ``T`` as ``T_cap`` one ``clk_core``
+cycle after carrier sample index 2,048 of symbol n is accepted. A value that a
+write or an update puts in the shadow by the edge that accepts that sample is
+latched, and a later one first reaches the capture of symbol n+2. The capture
+of symbol n+1 opens at index ``T_cap - L/2`` relative to symbol n+1's
+``rx_sop``. A negative index is
 counted back from the predicted ``rx_sop``. The capture holds ``288 + L - 1``
 samples ``x[s0 + i]``, where ``s0`` is the opening sample. The tail starts
 4,096 samples after the opening, and tail sample ``x[s0 + 4096 + i]`` is paired
@@ -255,8 +259,13 @@ Resampler and framer
 The resampler works on a delayed copy of each carrier's input, 256 samples
 behind. Its output ``j`` (counted from the carrier's delayed ``rx_sop``) is the
 input interpolated at position ``j + I + phi / 2^24``, where ``I`` and ``phi``
-are its integer offset and phase. When ``j = 144``, ``I``, ``phi`` and the
-active step are loaded from the shadow ``T``, ``mu`` and ``step``. After each
+are its integer offset and phase. Output ``j`` leaves the FFT port 14
+``clk_core`` cycles after input sample ``j + 256`` of its carrier is accepted.
+When ``j = 144``, ``I``, ``phi`` and the active step are loaded from the shadow
+``T``, ``mu`` and ``step``, two ``clk_core`` cycles after input sample 400 is
+accepted. A value that a write or an update puts in the shadow by the edge
+after the one that accepts that sample is applied to this symbol's window, and
+a later one to the next symbol's. After each
 later output, ``phi = phi + step`` as a 24-bit add with wrap, and a carry or
 borrow moves ``I`` by one. Output 144 lies in the discarded prefix, after the
 previous window's last sample and before the next window's first sample and
@@ -279,7 +288,10 @@ With ``m = 0`` the output equals ``b`` exactly.
 The framer sends outputs ``j = cp`` to ``cp + 4095`` of each symbol on the FFT
 port, with ``cp`` 288 or 544 by the symbol's extended-prefix flag. The first
 carries ``fft_sop``, and ``fft_ecp`` with it. A carrier sends windows only while
-it is enabled and seeded. ``fft_valid`` is low in every other cycle, and
+it is enabled and seeded. A window in flight is cut short when its carrier is
+disabled or an ``rx_sop`` of the carrier arrives before the predicted one, so
+the FFT can see fewer than 4,096 samples before the next ``fft_sop``.
+``fft_valid`` is low in every other cycle, and
 ``fft_data``, ``fft_sop`` and ``fft_ecp`` are then zero. A disabled carrier is
 still written to its window bank and stepped through the resampler, but gets
 no capture and no window.
@@ -323,7 +335,7 @@ No port accepts a transfer while the logic behind it is in reset:
    * - datapath in reset, seen on the bus clock
      - an access to a datapath register ends with ERROR
    * - ``rst_n`` falls while a datapath access waits
-     - that access ends with ERROR within 8 ``clk_ahb`` cycles
+     - that access ends with ERROR within 8 ``clk_ahb`` cycles, or with OKAY if its answer reached the bus side before the reset status did
    * - ``ahb_hresetn`` low
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no access done
    * - ``ahb_hresetn`` high, slave still in its synchronized reset
@@ -361,7 +373,7 @@ insert wait states while the access crosses into ``clk_quarter``.
      - ``RESET_STATUS``
      - RO, bus side
      - 1
-     - [0] datapath in reset
+     - [0] datapath in reset; ``ahb_hresetn`` does not change it
    * - 0x010
      - ``CONTROL``
      - RW
@@ -376,7 +388,7 @@ insert wait states while the access crosses into ``clk_quarter``.
      - ``ENERGY_THRESHOLD``
      - RW
      - 0
-     - [31:0] least ``E(p) >>> 10`` that gives an update
+     - [31:0] least ``E(p) >>> 10`` that gives an update, unsigned
    * - 0x01C
      - ``KP``
      - RW
@@ -420,12 +432,16 @@ insert wait states while the access crosses into ``clk_quarter``.
 
 A write to ``TIMING_INT``, ``TIMING_FRAC`` or ``OFFSET`` sets the loop's state
 and sends the carrier's ``T``, ``mu`` and ``step`` to its lane, as an update
-does. If such a write and a loop update of the same carrier take effect in the
-same ``clk_quarter`` cycle, the write wins and the update is dropped. An update
-in any later cycle starts from the written value. Writes to ``RHO`` and
+does. The lane's shadow holds the written value by the time the bus transfer
+ends. If such a write and a loop update of the same carrier take effect in the
+same ``clk_quarter`` cycle, the write wins and the update is dropped.
+``LAST_PEAK`` shows the dropped record's ``p`` and flags, and its count does
+not advance. An update in any later cycle starts from the written value.
+Writes to ``RHO`` and
 ``CONTROL`` take effect in the lanes within 4 ``clk_quarter`` cycles. A change
 of ``RHO`` in the middle of a tail changes that symbol's metric, which is
-taken as an ordinary measurement. A change of a carrier's enable bit clears its
+taken as an ordinary measurement. Each lag's metric uses the ``RHO`` that the
+lane holds when that lag closes. A change of a carrier's enable bit clears its
 capture-complete flag and its symbol reference.
 
 Lane partition ports

@@ -673,7 +673,8 @@ have no reset pin), so the clocks must run during reset. Lanes receive
 before fanout.
 
 The minimum lengths come from the slowest path that each reset must clear.
-``rst_n`` must reach the bus side, so that a waiting access ends with ERROR.
+``rst_n`` must reach the bus side, so that a waiting access that gets no answer
+ends with ERROR.
 That takes two ``clk_core`` flops, one register stage and two ``clk_ahb``
 flops, or about 3 ns + 8 ns + one bus cycle. It must also give the quarter
 domain at least two of its edges. We set 32 ``clk_core`` cycles (30 ns), which
