@@ -50,6 +50,8 @@ else
 export PRE_IO_PLACEMENT_TCL  = $(LANE_FLOW)/pins.tcl
 endif
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_place.tcl
+export PRE_RESIZE_TCL        = $(COMMON_FLOW)/pre_resize.tcl
+export POST_RESIZE_TCL       = $(COMMON_FLOW)/post_resize.tcl
 export SCAN_CHAINS         = 9
 export PLACE_DENSITY       = 0.72
 # The placer's own pick for port buffers is HB3xp67, which took 115 ps to

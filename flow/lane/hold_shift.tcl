@@ -12,20 +12,7 @@ estimate_parasitics -placement
 report_worst_slack -min
 
 # Repair
-# The cells added here are kept from the setup repair after global routing,
-# which times mode func alone and would otherwise size them down.
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_connect
-set kept 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-puts "hold_shift: $kept hold cells of mode shift kept from later repair"
 
 # Placement
 source [file join [file dirname [info script]] .. common padding.tcl]

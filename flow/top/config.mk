@@ -112,8 +112,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_place.tcl
-export PRE_RESIZE_TCL         = $(TOP_FLOW)/pre_resize.tcl
-export POST_RESIZE_TCL        = $(TOP_FLOW)/post_resize.tcl
+export PRE_RESIZE_TCL         = $(COMMON_FLOW)/pre_resize.tcl
+export POST_RESIZE_TCL        = $(COMMON_FLOW)/post_resize.tcl
 # The lanes and banks reach the die edges, so the port buffers of the west and
 # east pins can only stand in the channels, up to half a lane (43 um) away.
 export TOP_MAX_DISPLACEMENT   = 2000 400
