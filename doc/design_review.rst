@@ -40,6 +40,10 @@ argument.
      - serious
      - The divider runs through reset. The datapath reset status is synchronized into ``clk_ahb`` and such accesses end with ERROR. Either reset clears both ends of the handshake.
      - ``reset_datapath``, ``reset_ahb`` and ``reset_min``: each reset alone in mid-traffic, at its minimum length, in each cycle of a transfer, and an access in the first cycle after it ends.
+   * - After ``ahb_hresetn`` rose, the bus slave held ``ahb_hreadyout`` low until its synchronized reset ended and dropped every transfer sampled before then. On an AHB-Lite bus ``ahb_hready`` comes from the slave that owns the data phase, which after a reset is none, so the master's first transfer, sampled at the edge that ends the synchronized reset, was lost with a zero-wait OKAY, and an IDLE to the slave in the cycle of the release was held in wait states.
+     - serious
+     - In its reset the bus state takes the decoded address phase at every edge, with its wait and ERROR outputs masked, so the transfer sampled at the last edge of the reset goes on. ``ahb_hreadyout`` is low only in the slave's own data phases, and the bench's ``ahb_hready`` follows the data phase's owner.
+     - ``reset_ahb`` (bus release procedure): eight bus resets, each followed in the master's first cycle by a write, a read, an ``ID`` read or a byte write to ``KP``, four of them after an IDLE to the slave in the cycle of the release.
    * - After a reset or an enable change the first replay reads capture words that were never written, so X spreads from the peak lag to the integrator and the east port.
      - serious
      - A capture-complete flag per carrier, cleared on reset and on enable changes and set only by a whole capture, gates the metric.

@@ -326,6 +326,9 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through
 synchronizers inside the block, so the chip needs no synchronizer for them.
+``ahb_hresetn`` must still rise just after a ``clk_ahb`` rising edge, as
+AHB-Lite requires, because the slave takes the master's first transfer at the
+second edge after the release.
 The clocks must run during reset because the flops have synchronous resets.
 ``fft_valid`` is low from the fourth ``clk_core`` edge after ``rst_n`` falls,
 and samples are accepted again at most 10 ``clk_core`` cycles after it rises.

@@ -303,13 +303,19 @@ simulation must hold ``rst_n`` high, or ``test_mode`` high, for at least 4
 ``clk_core`` cycles before the first reset.
 
 ``ahb_hresetn`` resets the register bus interface alone. It must stay low for
-at least 8 ``clk_ahb`` cycles, with ``clk_ahb`` and ``clk_core`` running. It
+at least 8 ``clk_ahb`` cycles, with ``clk_ahb`` and ``clk_core`` running, and
+it rises just after a ``clk_ahb`` rising edge, as AHB-Lite requires. It
 clears both ends of the handshake into the datapath, so an access that was
 waiting is either done in full or not at all, and never repeated. The
-datapath keeps running and keeps its configuration. The slave leaves reset
-through a two-stage synchronizer, and until then, after ``ahb_hresetn`` has
-risen, it holds ``ahb_hreadyout`` low. A transfer started in the first cycle
-after ``ahb_hresetn`` rises therefore waits and is then served.
+datapath keeps running and keeps its configuration.
+
+The slave leaves reset through a two-stage synchronizer, which ends the reset
+at the second ``clk_ahb`` edge after ``ahb_hresetn`` rises. That is also the
+edge that samples the master's first address phase: with ``ahb_hresetn``
+rising after edge 0, the master sees it high at edge 1 and starts a transfer
+in the cycle from edge 1, and the slave takes that transfer at edge 2 and
+serves it like any other. A transfer sampled at edge 1 is ignored, as in
+reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -324,10 +330,10 @@ No port accepts a transfer while the logic behind it is in reset:
      - an access to a datapath register ends with ERROR
    * - ``rst_n`` falls while a datapath access waits
      - that access ends with ERROR within 8 ``clk_ahb`` cycles
-   * - ``ahb_hresetn`` low
+   * - ``ahb_hresetn`` low, or a transfer sampled at the first ``clk_ahb`` edge after it rises
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, no access done
-   * - ``ahb_hresetn`` high, slave still in its synchronized reset
-     - ``ahb_hreadyout`` low, the transfer waits
+   * - a transfer sampled at the second ``clk_ahb`` edge after ``ahb_hresetn`` rises
+     - served
 
 The datapath's reset status reaches the bus clock within 6 ``clk_ahb``
 cycles of ``rst_n`` rising. An access that starts in that time may end with
@@ -342,7 +348,9 @@ word-aligned addresses are served. Other sizes, unmapped addresses and
 datapath registers during a datapath reset end with the two-cycle ERROR
 response. Writes to read-only registers are ignored, and bits not listed read
 as zero (``TIMING_INT`` reads back zero-extended). Datapath registers
-insert wait states while the access crosses into ``clk_quarter``.
+insert wait states while the access crosses into ``clk_quarter``. The slave
+holds ``ahb_hreadyout`` low only in the data phase of a transfer that it has
+taken, so an IDLE or BUSY transfer ends at once with OKAY.
 
 .. list-table::
    :header-rows: 1

@@ -687,6 +687,16 @@ then ends with ERROR, and ``ID`` and ``RESET_STATUS`` still read. A bus reset
 alone clears the bus side and the quarter side of the handshake, and the
 datapath keeps running with its configuration.
 
+The bus slave must take the master's first transfer, whose address phase is
+sampled at the same ``clk_ahb`` edge at which the synchronized bus reset ends.
+An AHB-Lite bus does not stall an address phase for a slave in reset, because
+``ahb_hready`` then comes from no slave's data phase and is high. So the bus
+state is not held idle in the reset. At every edge in the reset it takes the
+decoded address phase, and its wait and ERROR outputs are masked while the
+synchronized reset is low. A transfer decoded before the last edge of the
+reset is then dropped with a zero-wait OKAY, and the one decoded at that edge
+goes on. ``ahb_hreadyout`` is low only in the slave's own data phases.
+
 Floorplan
 ---------
 

@@ -19,6 +19,7 @@ PROCEDURE = 9
 # Bench procedures run in quiet time and leave every register as they found it
 PROC_REGISTERS = 1
 PROC_ERRORS = 2
+PROC_BUS_RELEASE = 3
 
 # Reset actions: data is the bus cycle of a datapath transfer at which the
 # reset asserts, EARLY plus the cycles by which it comes before the transfer,

@@ -23,6 +23,7 @@ package aligner_tb_pkg;
   localparam int ACT_PROCEDURE = 9;
   localparam int PROC_REGISTERS = 1;
   localparam int PROC_ERRORS = 2;
+  localparam int PROC_BUS_RELEASE = 3;
   localparam int RESET_EARLY = 64;
   localparam int RESET_PLAIN = 255;
   localparam int RESET_TEST_MODE = 254;

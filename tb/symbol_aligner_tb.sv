@@ -36,9 +36,16 @@ module symbol_aligner_tb;
   logic [77:0] scan_in = '0;
   logic [77:0] scan_out;
 
-  // Another slave's wait state, seen as hready low while this slave is idle
+  // Bus HREADY: the HREADYOUT of the slave that owns the data phase. No slave
+  // owns one after a reset, and another slave's wait state is hready_hold.
   logic hready_hold = 1'b0;
-  assign ahb_hready = ahb_hreadyout & ~hready_hold;
+  logic own_data_phase = 1'b0;
+  assign ahb_hready = own_data_phase ? ahb_hreadyout : ~hready_hold;
+
+  always @(posedge clk_ahb or negedge ahb_hresetn) begin
+    if (!ahb_hresetn) own_data_phase <= 1'b0;
+    else if (ahb_hready) own_data_phase <= ahb_hsel;
+  end
 
   symbol_aligner dut (
     .clk_core(clk_core),
@@ -672,7 +679,6 @@ module symbol_aligner_tb;
   bit data_phase = 1'b0;
   bit error_first = 1'b0;
   int data_phase_cycles = 0;
-  int release_samples = 2;
 
   always @(posedge clk_ahb) begin
     #(AHB_DRIVE + AHB_SAMPLE);
@@ -681,13 +687,6 @@ module symbol_aligner_tb;
         fail($sformatf("bus reset: hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
       data_phase = 1'b0;
       error_first = 1'b0;
-      release_samples = 0;
-    end else if (release_samples < 2) begin
-      // Two clk_ahb edges of the slave's reset synchronizer, with the bus held off
-      if (ahb_monitor_on && (ahb_hreadyout || ahb_hresp))
-        fail($sformatf("bus reset release, cycle %0d: hreadyout %0d hresp %0d", release_samples + 1,
-                       ahb_hreadyout, ahb_hresp));
-      release_samples++;
     end else if (ahb_monitor_on) begin
       if (data_phase) begin
         data_phase_cycles++;
@@ -799,6 +798,7 @@ module symbol_aligner_tb;
       ACT_PROCEDURE: begin
         if (extra == PROC_REGISTERS) register_procedure();
         else if (extra == PROC_ERRORS) error_procedure();
+        else if (extra == PROC_BUS_RELEASE) bus_release_procedure();
         else fail($sformatf("unknown procedure %0d", extra));
       end
       default: fail($sformatf("unknown action kind %0d", kind));
@@ -940,7 +940,8 @@ module symbol_aligner_tb;
         end
       join
     end
-    // A transfer in the first cycle after the bus reset waits for the slave and is then served
+    // The master leaves its reset at the next clk_ahb edge, and its first transfer is served
+    ahb_cycle();
     if (cycle == RESET_PLAIN || cycle[0]) begin
       check_read(REG_ID, ID_VALUE);
     end else if (cycle[1]) begin
@@ -1175,6 +1176,63 @@ module symbol_aligner_tb;
       fail($sformatf("pipelined RHO read %08h, expected %08h", value, rho ^ 32'h0000_00FF));
     bus_write(REG_RHO, rho);
     check_read(REG_RHO, rho);
+  endtask
+
+  // Transfers at the end of a bus reset. The master leaves its reset at the first
+  // clk_ahb edge after ahb_hresetn rises and starts a transfer in the next cycle,
+  // whose address phase the slave samples while its own synchronized reset is
+  // still low. The last four rounds also present an IDLE to this slave in the
+  // cycle in which ahb_hresetn rises.
+  task automatic bus_release_procedure();
+    logic [31:0] saved, expected, value, written;
+    int status;
+    bus_read(REG_KP, saved);
+    for (int round = 0; round < 8; round++) begin
+      expected = 32'h0000_1000 + 32'(round);
+      bus_write(REG_KP, expected);
+      check_read(REG_KP, expected);
+      // ahb_hrdata now holds ID, so a read that is not served shows
+      check_read(REG_ID, ID_VALUE);
+      ahb_idle();
+      ahb_hresetn = 1'b0;
+      wait_ahb_cycles(9);
+      ahb_hresetn = 1'b1;
+      if (round >= 4) begin
+        ahb_hsel = 1'b1;
+        ahb_haddr = REG_KP;
+        ahb_hwrite = 1'b1;
+      end
+      ahb_cycle();
+      written = 32'h0000_3000 + 32'(round);
+      case (round % 4)
+        0: begin
+          ahb_access(REG_KP, 1'b1, 3'd2, written, value, status);
+          expected = written;
+        end
+        1: ahb_access(REG_KP, 1'b0, 3'd2, '0, value, status);
+        2: ahb_access(REG_ID, 1'b0, 3'd2, '0, value, status);
+        default: ahb_access(REG_KP, 1'b1, 3'd0, written, value, status);
+      endcase
+      reads_checked++;
+      if (round % 4 == 3) begin
+        if (status != STATUS_ERROR)
+          fail($sformatf("bus release round %0d: byte write to KP ended with status %0d, expected ERROR", round,
+                         status));
+      end else if (status != STATUS_OKAY) begin
+        fail($sformatf("bus release round %0d: first transfer ended with status %0d", round, status));
+      end else if (round % 4 == 1 && value != expected) begin
+        fail($sformatf("bus release round %0d: KP read %08h, expected %08h", round, value, expected));
+      end else if (round % 4 == 2 && value != ID_VALUE) begin
+        fail($sformatf("bus release round %0d: ID read %08h", round, value));
+      end
+      bus_read(REG_KP, value);
+      reads_checked++;
+      if (value != expected)
+        fail($sformatf("bus release round %0d: KP %08h after the first transfer, expected %08h", round, value,
+                       expected));
+    end
+    bus_write(REG_KP, saved);
+    check_read(REG_KP, saved);
   endtask
 
   // Start of a run

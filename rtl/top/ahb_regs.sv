@@ -6,7 +6,6 @@
 // ERROR instead of waiting.
 module ahb_regs (
   input  logic        bus_clock,
-  input  logic        ahb_hresetn,
   input  logic        bus_reset_n,
   input  logic        datapath_reset,
   input  logic        ahb_hsel,
@@ -65,9 +64,9 @@ module ahb_regs (
   } bus_state_t;
 
   bus_state_t  bus_state;
+  bus_state_t  address_state;
   logic        waiting;
   logic        error_response;
-  logic        bus_hold;
   logic        datapath_reset_seen;
   logic        transfer;
   logic        size_error;
@@ -111,9 +110,28 @@ module ahb_regs (
                             && (ahb_haddr[5:2] <= WORD_LANE_STATUS);
   assign carrier_register = ahb_haddr[11:8] == 4'h1;
 
+  always_comb begin
+    if (!transfer) begin
+      address_state = BUS_IDLE;
+    end else if (size_error) begin
+      address_state = BUS_ERROR_FIRST;
+    end else if (bus_register) begin
+      address_state = BUS_LOCAL;
+    end else if ((control_register || carrier_register) && !datapath_reset_seen) begin
+      address_state = BUS_REQUEST;
+    end else begin
+      address_state = BUS_ERROR_FIRST;
+    end
+  end
+
+  // The address phase is decoded in the synchronized bus reset too. The master
+  // starts its first transfer once it sees ahb_hresetn high, and the edge that
+  // samples it is the one that releases bus_reset_n, so that transfer must be
+  // taken. A state decoded earlier in the reset is dropped at the next edge,
+  // and its wait and ERROR outputs are masked until then.
   always_ff @(posedge bus_clock) begin
     if (!bus_reset_n) begin
-      bus_state <= BUS_IDLE;
+      bus_state <= address_state;
     end else begin
       case (bus_state)
         BUS_REQUEST: begin
@@ -134,33 +152,17 @@ module ahb_regs (
           bus_state <= BUS_ERROR_SECOND;
         end
         default: begin
-          if (!transfer) begin
-            bus_state <= BUS_IDLE;
-          end else if (size_error) begin
-            bus_state <= BUS_ERROR_FIRST;
-          end else if (bus_register) begin
-            bus_state <= BUS_LOCAL;
-          end else if ((control_register || carrier_register) && !datapath_reset_seen) begin
-            bus_state <= BUS_REQUEST;
-          end else begin
-            bus_state <= BUS_ERROR_FIRST;
-          end
+          bus_state <= address_state;
         end
       endcase
     end
   end
 
   // Bus response
-  assign waiting = (bus_state == BUS_REQUEST) || (bus_state == BUS_WAIT) || (bus_state == BUS_ERROR_FIRST);
+  assign waiting = bus_reset_n
+                   && ((bus_state == BUS_REQUEST) || (bus_state == BUS_WAIT) || (bus_state == BUS_ERROR_FIRST));
   assign error_response = (bus_state == BUS_ERROR_FIRST) || (bus_state == BUS_ERROR_SECOND);
-
-  // ahb_hreadyout is held low from the cycle in which ahb_hresetn rises until
-  // the synchronized reset is released, so a transfer presented then waits.
-  // No bus clock flop has seen the release in that first cycle, so the reset
-  // port itself is ANDed with a hold term that comes from flops alone. That
-  // port-to-port path is timed as a bus output.
-  assign bus_hold = !bus_reset_n || waiting;
-  assign ahb_hreadyout = !(ahb_hresetn && bus_hold);
+  assign ahb_hreadyout = !waiting;
   assign ahb_hresp = bus_reset_n && error_response;
 
   // Address and data phase registers

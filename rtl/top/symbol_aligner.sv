@@ -261,7 +261,6 @@ module symbol_aligner (
   // Register file
   ahb_regs u_ahb_regs (
     .bus_clock(bus_clock),
-    .ahb_hresetn(ahb_hresetn),
     .bus_reset_n(bus_reset_n),
     .datapath_reset(datapath_reset),
     .ahb_hsel(ahb_hsel),
