@@ -44,6 +44,10 @@ argument.
      - serious
      - In its reset the bus state takes the decoded address phase at every edge, with its wait and ERROR outputs masked, so the transfer sampled at the last edge of the reset goes on. ``ahb_hreadyout`` is low only in the slave's own data phases, and the bench's ``ahb_hready`` follows the data phase's owner.
      - ``reset_ahb`` (bus release procedure): eight bus resets, each followed in the master's first cycle by a write, a read, an ``ID`` read or a byte write to ``KP``, four of them after an IDLE to the slave in the cycle of the release.
+   * - Transfers presented during a bus reset reloaded the request address and direction while the quarter side could still complete a cut access, for up to two ``clk_quarter`` edges, so the cut access was done at another register with the held write data. A cut write to carrier 6's ``TIMING_FRAC`` landed in carrier 1's ``TIMING_FRAC``, in carrier 3's ``OFFSET`` or in ``CONTROL``, and a cut read of carrier 5's ``OFFSET`` wrote carrier 1's ``TIMING_FRAC``.
+     - serious
+     - The address, direction and write data that the quarter side reads are loaded only with the request toggle, which a bus reset blocks.
+     - ``reset_ahb`` (bus cut procedure): a ``TIMING_FRAC`` write and an ``OFFSET`` read, each cut by a bus reset 0 to 47 ``clk_core`` cycles after its address phase, with writes to other registers during the reset and every writable register read back.
    * - After a reset or an enable change the first replay reads capture words that were never written, so X spreads from the peak lag to the integrator and the east port.
      - serious
      - A capture-complete flag per carrier, cleared on reset and on enable changes and set only by a whole capture, gates the metric.

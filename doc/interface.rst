@@ -306,8 +306,9 @@ simulation must hold ``rst_n`` high, or ``test_mode`` high, for at least 4
 at least 8 ``clk_ahb`` cycles, with ``clk_ahb`` and ``clk_core`` running, and
 it rises just after a ``clk_ahb`` rising edge, as AHB-Lite requires. It
 clears both ends of the handshake into the datapath, so an access that was
-waiting is either done in full or not at all, and never repeated. The
-datapath keeps running and keeps its configuration.
+waiting is either done in full at its own address or not at all, and never
+repeated. Transfers presented while it is low do nothing. The datapath keeps
+running and keeps its configuration.
 
 The slave leaves reset through a two-stage synchronizer, which ends the reset
 at the second ``clk_ahb`` edge after ``ahb_hresetn`` rises. That is also the

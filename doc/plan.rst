@@ -697,6 +697,12 @@ synchronized reset is low. A transfer decoded before the last edge of the
 reset is then dropped with a zero-wait OKAY, and the one decoded at that edge
 goes on. ``ahb_hreadyout`` is low only in the slave's own data phases.
 
+The quarter side clears its end of the handshake up to two ``clk_quarter``
+edges after the bus reset falls, and until then a cut access may still be
+completed there. The address, direction and write data that the quarter side
+reads are therefore loaded only with the request toggle, which the bus reset
+blocks, and never by the transfers that the master presents during the reset.
+
 Floorplan
 ---------
 

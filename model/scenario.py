@@ -20,6 +20,7 @@ PROCEDURE = 9
 PROC_REGISTERS = 1
 PROC_ERRORS = 2
 PROC_BUS_RELEASE = 3
+PROC_BUS_CUT = 4
 
 # Reset actions: data is the bus cycle of a datapath transfer at which the
 # reset asserts, EARLY plus the cycles by which it comes before the transfer,

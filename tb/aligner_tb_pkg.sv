@@ -24,6 +24,7 @@ package aligner_tb_pkg;
   localparam int PROC_REGISTERS = 1;
   localparam int PROC_ERRORS = 2;
   localparam int PROC_BUS_RELEASE = 3;
+  localparam int PROC_BUS_CUT = 4;
   localparam int RESET_EARLY = 64;
   localparam int RESET_PLAIN = 255;
   localparam int RESET_TEST_MODE = 254;

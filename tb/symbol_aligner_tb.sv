@@ -799,6 +799,7 @@ module symbol_aligner_tb;
         if (extra == PROC_REGISTERS) register_procedure();
         else if (extra == PROC_ERRORS) error_procedure();
         else if (extra == PROC_BUS_RELEASE) bus_release_procedure();
+        else if (extra == PROC_BUS_CUT) bus_cut_procedure();
         else fail($sformatf("unknown procedure %0d", extra));
       end
       default: fail($sformatf("unknown action kind %0d", kind));
@@ -1233,6 +1234,122 @@ module symbol_aligner_tb;
     end
     bus_write(REG_KP, saved);
     check_read(REG_KP, saved);
+  endtask
+
+  // Datapath accesses cut by a bus reset. Every writable register holds a known
+  // value, the reset falls 0 to 47 clk_core cycles after the access's address
+  // phase, and the master presents transfers to other registers while it is
+  // low. The cut access must be done at its own address or not at all.
+  localparam int CUT_REGISTERS = 5 + 3 * 16;
+  localparam logic [11:0] CUT_WRITE_ADDRESS = REG_TIMING_FRAC + 12'(16 * 6);
+  localparam logic [31:0] CUT_WRITE_DATA = 32'h00A3_CBAD;
+  localparam logic [11:0] CUT_READ_ADDRESS = REG_OFFSET + 12'(16 * 5);
+  bit cut_release = 1'b0;
+
+  // CONTROL, RHO, ENERGY_THRESHOLD, KP, KI, then TIMING_INT, TIMING_FRAC and OFFSET of each carrier
+  function automatic logic [11:0] cut_address(int index);
+    if (index < 5) return REG_CONTROL + 12'(4 * index);
+    return REG_TIMING_INT + 12'(16 * ((index - 5) / 3) + 4 * ((index - 5) % 3));
+  endfunction
+
+  function automatic logic [31:0] cut_value(logic [11:0] address);
+    logic [31:0] q;
+    q = 32'(address[7:4]);
+    case (address)
+      REG_CONTROL: return 32'h0000_5A5A;
+      REG_RHO: return 32'h0000_9ABC;
+      REG_ENERGY_THRESHOLD: return 32'h00C0_FFEE;
+      REG_KP: return 32'h0000_2468;
+      REG_KI: return 32'h0000_0135;
+      default: ;
+    endcase
+    case (address[3:0])
+      4'h0: return q;
+      4'h4: return 32'h1000 * q + 32'h5;
+      default: return 32'h100 * q + 32'h7;
+    endcase
+  endfunction
+
+  task automatic bus_cut_procedure();
+    logic [11:0] decoys [4] = '{12'h114, 12'h138, REG_CONTROL, REG_KI};
+    bit decoy_write [4] = '{1'b1, 1'b1, 1'b1, 1'b0};
+    logic [31:0] saved [CUT_REGISTERS];
+    logic [31:0] limit, lane, value, held;
+    logic [11:0] address;
+    int status, decoy, cut, done;
+    bit write;
+    for (int i = 0; i < CUT_REGISTERS; i++) bus_read(cut_address(i), saved[i]);
+    bus_read(REG_LIMIT_STATUS, limit);
+    bus_read(REG_LANE_STATUS, lane);
+    for (int i = 0; i < CUT_REGISTERS; i++) bus_write(cut_address(i), cut_value(cut_address(i)));
+    cut = 0;
+    done = 0;
+    for (int round = 0; round < 96; round++) begin
+      write = round % 2 == 0;
+      address = write ? CUT_WRITE_ADDRESS : CUT_READ_ADDRESS;
+      held = cut_value(address);
+      // The first transfer in the reset is a write to another register
+      decoy = (round / 2) % 3;
+      fork
+        begin
+          ahb_access(address, write, 3'd2, CUT_WRITE_DATA, value, status);
+          while (!cut_release) begin
+            if (ahb_hresetn) begin
+              ahb_idle();
+            end else begin
+              ahb_hsel = 1'b1;
+              ahb_htrans = HTRANS_NONSEQ;
+              ahb_haddr = decoys[decoy % 4];
+              ahb_hwrite = decoy_write[decoy % 4];
+              ahb_hwdata = $urandom;
+              decoy++;
+            end
+            ahb_cycle();
+          end
+          ahb_idle();
+        end
+        begin
+          @(posedge clk_ahb);
+          repeat (round / 2) @(posedge clk_core);
+          ahb_hresetn = 1'b0;
+          repeat (9) @(posedge clk_ahb);
+          cut_release = 1'b1;
+          #(AHB_DRIVE);
+          ahb_hresetn = 1'b1;
+        end
+      join
+      cut_release = 1'b0;
+      // Clear of the first cycles after the release, which the release procedure covers
+      wait_ahb_cycles(3);
+      if (status == STATUS_RESET) cut++;
+      else if (status != STATUS_OKAY)
+        fail($sformatf("bus cut round %0d: access to %03h ended with status %0d", round, address, status));
+      else if (!write && value != held)
+        fail($sformatf("bus cut round %0d: read of %03h %08h, expected %08h", round, address, value, held));
+      bus_read(address, value);
+      reads_checked++;
+      if (write && value == (CUT_WRITE_DATA & 32'h00FF_FFFF)) begin
+        if (status == STATUS_RESET) done++;
+        bus_write(address, held);
+      end else if (value != held || (write && status == STATUS_OKAY)) begin
+        fail($sformatf("bus cut round %0d (%0d clk_core cycles): %03h reads %08h after a %s", round, round / 2,
+                       address, value, write ? "write" : "read"));
+      end
+      foreach (decoys[i]) begin
+        bus_read(decoys[i], value);
+        reads_checked++;
+        if (value != cut_value(decoys[i])) begin
+          fail($sformatf("bus cut round %0d (%0d clk_core cycles): %03h reads %08h, expected %08h", round, round / 2,
+                         decoys[i], value, cut_value(decoys[i])));
+          bus_write(decoys[i], cut_value(decoys[i]));
+        end
+      end
+    end
+    $display("bus cut: %0d of 96 accesses cut, %0d of the cut writes done", cut, done);
+    for (int i = 0; i < CUT_REGISTERS; i++) check_read(cut_address(i), cut_value(cut_address(i)));
+    check_read(REG_LIMIT_STATUS, limit);
+    check_read(REG_LANE_STATUS, lane);
+    for (int i = 0; i < CUT_REGISTERS; i++) bus_write(cut_address(i), saved[i]);
   endtask
 
   // Start of a run

@@ -74,7 +74,10 @@ module ahb_regs (
   logic        control_register;
   logic        carrier_register;
   logic        bus_handshake_clear;
+  logic        request_start;
   logic        request_toggle;
+  logic [6:0]  transfer_address;
+  logic        transfer_write;
   logic [6:0]  request_address;
   logic        request_write;
   logic [31:0] request_write_data;
@@ -172,12 +175,9 @@ module ahb_regs (
         ahb_hrdata <= ahb_haddr[2] ? {31'b0, datapath_reset_seen} : ID_VALUE;
       end
       if (transfer) begin
-        request_address <= ahb_haddr[8:2];
-        request_write <= ahb_hwrite;
+        transfer_address <= ahb_haddr[8:2];
+        transfer_write <= ahb_hwrite;
       end
-    end
-    if (bus_state == BUS_REQUEST) begin
-      request_write_data <= ahb_hwdata;
     end
     if (bus_state == BUS_WAIT && acknowledge_seen == request_toggle) begin
       ahb_hrdata <= response_data;
@@ -188,12 +188,24 @@ module ahb_regs (
   // more than the reset status, so that a reset always wins over a cleared
   // acknowledge seen in the same cycle.
   assign bus_handshake_clear = !bus_reset_n || datapath_reset_seen;
+  assign request_start = !bus_handshake_clear && (bus_state == BUS_REQUEST);
 
   always_ff @(posedge bus_clock) begin
     if (bus_handshake_clear) begin
       request_toggle <= 1'b0;
-    end else if (bus_state == BUS_REQUEST) begin
+    end else if (request_start) begin
       request_toggle <= !request_toggle;
+    end
+  end
+
+  // The quarter side reads the request until its own end of the handshake is
+  // cleared, up to two clk_quarter edges after a bus reset, so the request is
+  // loaded only with the toggle and never by a transfer seen in the reset.
+  always_ff @(posedge bus_clock) begin
+    if (request_start) begin
+      request_address <= transfer_address;
+      request_write <= transfer_write;
+      request_write_data <= ahb_hwdata;
     end
   end
 

@@ -356,8 +356,9 @@ def reset_ahb():
     # One carrier per lane a few LSBs above zero, where the low bits of the lag sums pick the peak
     for cs in scn.stream.carriers[::2]:
         cs.amp_shift = 10
-    # Transfers at the end of a bus reset, before the stream starts
+    # Transfers at the end of a bus reset, and datapath accesses cut by one, before the stream starts
     scn.add(sc.SETUP, sc.PROCEDURE, extra=sc.PROC_BUS_RELEASE)
+    scn.add(sc.SETUP, sc.PROCEDURE, extra=sc.PROC_BUS_CUT)
     scn.add(scn.at(2, 700), sc.RESET_AHB, data=sc.PLAIN, slack=400)
     for cycle in range(14):
         scn.add(scn.at(2, 1000 + 300 * cycle), sc.RESET_AHB, data=cycle, slack=400)
