@@ -6,7 +6,6 @@
 // ERROR instead of waiting.
 module ahb_regs (
   input  logic        bus_clock,
-  input  logic        ahb_hresetn,
   input  logic        bus_reset_n,
   input  logic        datapath_reset,
   input  logic        ahb_hsel,
@@ -65,9 +64,9 @@ module ahb_regs (
   } bus_state_t;
 
   bus_state_t  bus_state;
+  bus_state_t  address_state;
   logic        waiting;
   logic        error_response;
-  logic        bus_hold;
   logic        datapath_reset_seen;
   logic        transfer;
   logic        size_error;
@@ -75,7 +74,10 @@ module ahb_regs (
   logic        control_register;
   logic        carrier_register;
   logic        bus_handshake_clear;
+  logic        request_start;
   logic        request_toggle;
+  logic [6:0]  transfer_address;
+  logic        transfer_write;
   logic [6:0]  request_address;
   logic        request_write;
   logic [31:0] request_write_data;
@@ -111,9 +113,28 @@ module ahb_regs (
                             && (ahb_haddr[5:2] <= WORD_LANE_STATUS);
   assign carrier_register = ahb_haddr[11:8] == 4'h1;
 
+  always_comb begin
+    if (!transfer) begin
+      address_state = BUS_IDLE;
+    end else if (size_error) begin
+      address_state = BUS_ERROR_FIRST;
+    end else if (bus_register) begin
+      address_state = BUS_LOCAL;
+    end else if ((control_register || carrier_register) && !datapath_reset_seen) begin
+      address_state = BUS_REQUEST;
+    end else begin
+      address_state = BUS_ERROR_FIRST;
+    end
+  end
+
+  // The address phase is decoded in the synchronized bus reset too. The master
+  // starts its first transfer once it sees ahb_hresetn high, and the edge that
+  // samples it is the one that releases bus_reset_n, so that transfer must be
+  // taken. A state decoded earlier in the reset is dropped at the next edge,
+  // and its wait and ERROR outputs are masked until then.
   always_ff @(posedge bus_clock) begin
     if (!bus_reset_n) begin
-      bus_state <= BUS_IDLE;
+      bus_state <= address_state;
     end else begin
       case (bus_state)
         BUS_REQUEST: begin
@@ -134,33 +155,17 @@ module ahb_regs (
           bus_state <= BUS_ERROR_SECOND;
         end
         default: begin
-          if (!transfer) begin
-            bus_state <= BUS_IDLE;
-          end else if (size_error) begin
-            bus_state <= BUS_ERROR_FIRST;
-          end else if (bus_register) begin
-            bus_state <= BUS_LOCAL;
-          end else if ((control_register || carrier_register) && !datapath_reset_seen) begin
-            bus_state <= BUS_REQUEST;
-          end else begin
-            bus_state <= BUS_ERROR_FIRST;
-          end
+          bus_state <= address_state;
         end
       endcase
     end
   end
 
   // Bus response
-  assign waiting = (bus_state == BUS_REQUEST) || (bus_state == BUS_WAIT) || (bus_state == BUS_ERROR_FIRST);
+  assign waiting = bus_reset_n
+                   && ((bus_state == BUS_REQUEST) || (bus_state == BUS_WAIT) || (bus_state == BUS_ERROR_FIRST));
   assign error_response = (bus_state == BUS_ERROR_FIRST) || (bus_state == BUS_ERROR_SECOND);
-
-  // ahb_hreadyout is held low from the cycle in which ahb_hresetn rises until
-  // the synchronized reset is released, so a transfer presented then waits.
-  // No bus clock flop has seen the release in that first cycle, so the reset
-  // port itself is ANDed with a hold term that comes from flops alone. That
-  // port-to-port path is timed as a bus output.
-  assign bus_hold = !bus_reset_n || waiting;
-  assign ahb_hreadyout = !(ahb_hresetn && bus_hold);
+  assign ahb_hreadyout = !waiting;
   assign ahb_hresp = bus_reset_n && error_response;
 
   // Address and data phase registers
@@ -170,12 +175,9 @@ module ahb_regs (
         ahb_hrdata <= ahb_haddr[2] ? {31'b0, datapath_reset_seen} : ID_VALUE;
       end
       if (transfer) begin
-        request_address <= ahb_haddr[8:2];
-        request_write <= ahb_hwrite;
+        transfer_address <= ahb_haddr[8:2];
+        transfer_write <= ahb_hwrite;
       end
-    end
-    if (bus_state == BUS_REQUEST) begin
-      request_write_data <= ahb_hwdata;
     end
     if (bus_state == BUS_WAIT && acknowledge_seen == request_toggle) begin
       ahb_hrdata <= response_data;
@@ -186,12 +188,24 @@ module ahb_regs (
   // more than the reset status, so that a reset always wins over a cleared
   // acknowledge seen in the same cycle.
   assign bus_handshake_clear = !bus_reset_n || datapath_reset_seen;
+  assign request_start = !bus_handshake_clear && (bus_state == BUS_REQUEST);
 
   always_ff @(posedge bus_clock) begin
     if (bus_handshake_clear) begin
       request_toggle <= 1'b0;
-    end else if (bus_state == BUS_REQUEST) begin
+    end else if (request_start) begin
       request_toggle <= !request_toggle;
+    end
+  end
+
+  // The quarter side reads the request until its own end of the handshake is
+  // cleared, up to two clk_quarter edges after a bus reset, so the request is
+  // loaded only with the toggle and never by a transfer seen in the reset.
+  always_ff @(posedge bus_clock) begin
+    if (request_start) begin
+      request_address <= transfer_address;
+      request_write <= transfer_write;
+      request_write_data <= ahb_hwdata;
     end
   end
 
