@@ -67,7 +67,7 @@
       "tests/cases/workload.hex",
       "tests/cases/boundary16.hex",
       "tests/cases/extended_prefix.hex",
-      "tests/cases/search_edges.hex",
+      "tests/cases/tracking.hex",
       "tests/cases/realign_edges.hex",
       "tests/cases/zero_flat.hex",
       "tests/cases/settle.hex",
@@ -83,7 +83,7 @@
       "+test=workload +seed=101",
       "+test=boundary16 +seed=102",
       "+test=extended_prefix +seed=103",
-      "+test=search_edges +seed=104",
+      "+test=tracking +seed=113",
       "+test=realign_edges +seed=105",
       "+test=zero_flat +seed=106",
       "+test=settle +seed=107",

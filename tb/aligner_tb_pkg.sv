@@ -53,6 +53,14 @@ package aligner_tb_pkg;
   localparam int T_LIMIT = 224;
   localparam longint OFFSET_LIMIT = 64'd1 << 24;
 
+  // Settled tracking at the reset gains, for a start inside the search window and at most a quarter
+  // sample of drift per symbol (2^-12 sample units): from symbol 20 on, the estimate within two
+  // samples and the mean OFFSET within a tenth of a sample per symbol (2^-24 sample units)
+  localparam int TRACK_SETTLED = 20;
+  localparam longint TRACK_DRIFT = 1024;
+  localparam longint TRACK_TIMING = 64'd2 << 24;
+  localparam longint TRACK_OFFSET = 64'd1677722;
+
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_RESET_STATUS = 12'h004;

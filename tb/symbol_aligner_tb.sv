@@ -732,6 +732,58 @@ module symbol_aligner_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
+  // Settled tracking, checked against the true start and drift rather than the model
+  longint track_offset_sum [16];
+  int track_reads [16];
+
+  initial begin
+    for (int q = 0; q < 16; q++) begin
+      track_offset_sum[q] = 0;
+      track_reads[q] = 0;
+    end
+  end
+
+  function automatic bit tracked(int q);
+    longint half;
+    half = longint'(SEARCH_LAGS / 2) * 4096;
+    return tau0[q] >= -half && tau0[q] < half && drift[q] >= -TRACK_DRIFT && drift[q] <= TRACK_DRIFT;
+  endfunction
+
+  function automatic void check_tracking(int q, longint time_sample, logic [31:0] values [4]);
+    int s;
+    longint estimate, truth;
+    if (!tracked(q)) return;
+    s = 0;
+    while (start_of(s + 1) <= time_sample) s++;
+    if (s < TRACK_SETTLED) return;
+    estimate = (sign_extend({{22{values[0][9]}}, values[0][9:0]}) <<< 24) + longint'(values[1][23:0]);
+    truth = (tau0[q] + longint'(s) * drift[q]) <<< 12;
+    if (estimate - truth > TRACK_TIMING || truth - estimate > TRACK_TIMING)
+      fail($sformatf("carrier %0d symbol %0d: estimate %0.3f, true start %0.3f", q, s, real'(estimate) / 16777216.0,
+                     real'(truth) / 16777216.0));
+    track_offset_sum[q] += sign_extend(values[2]);
+    track_reads[q]++;
+  endfunction
+
+  function automatic void check_tracking_offsets();
+    int checked;
+    longint mean;
+    checked = 0;
+    for (int q = 0; q < 16; q++) begin
+      if (!tracked(q)) continue;
+      checked++;
+      if (track_reads[q] == 0) begin
+        fail($sformatf("carrier %0d: no state read after symbol %0d", q, TRACK_SETTLED));
+        continue;
+      end
+      mean = track_offset_sum[q] / track_reads[q];
+      if (mean - (drift[q] <<< 12) > TRACK_OFFSET || (drift[q] <<< 12) - mean > TRACK_OFFSET)
+        fail($sformatf("carrier %0d: mean OFFSET %0.4f over %0d reads, drift %0.4f", q, real'(mean) / 16777216.0,
+                       track_reads[q], real'(drift[q]) / 4096.0));
+    end
+    if (checked == 0) fail("no carrier starts inside the search window");
+  endfunction
+
   task automatic check_state(int action_base);
     int q, count, first;
     logic [31:0] values [4];
@@ -761,6 +813,7 @@ module symbol_aligner_tb;
                  word(alternative_offset + 4 * (first + a) + 2), word(alternative_offset + 4 * (first + a) + 3),
                  masks[0], masks[1], masks[2], masks[3]);
     end
+    if (test_name == "tracking") check_tracking(q, sign_extend(word(action_base)), values);
   endtask
 
   task automatic run_action(int index);
@@ -1247,6 +1300,7 @@ module symbol_aligner_tb;
       end
       $display("FIGURE lane_samples_per_cycle %0.6f", lowest);
     end
+    if (test_name == "tracking") check_tracking_offsets();
     $display("%0d windows seen, %0d window samples and %0d register reads checked", windows_seen,
              samples_checked, reads_checked);
     if (errors == 0) $display("BENCH PASS");

@@ -9,7 +9,7 @@ runs=(
   "+test=workload +seed=101"
   "+test=boundary16 +seed=102"
   "+test=extended_prefix +seed=103"
-  "+test=search_edges +seed=104"
+  "+test=tracking +seed=113"
   "+test=realign_edges +seed=105"
   "+test=zero_flat +seed=106"
   "+test=settle +seed=107"

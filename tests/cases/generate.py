@@ -110,14 +110,17 @@ def extended_prefix():
     return scn
 
 
-def search_edges():
-    scn = base("search_edges", 104, 7)
-    # With 8 lags, lag k is a start of k - 4 samples from T_cap, so -4 and +3 are the edge lags
-    offsets = [-4.0, -4.5, -6.0, -10.0, 4.5, 6.0, 10.0, 3.7,
-               -3.8, 4.0, -4.25, 7.5, -7.5, 3.95, 0.0, -1.65]
-    for cs, offset in zip(scn.stream.carriers, offsets):
+def tracking():
+    # Reset gains and RHO. Starts and drifts (samples, samples per symbol): fixed starts, drifts of
+    # either sign, then starts beyond the window at both ends.
+    scn = base("tracking", 113, 32, rho=None)
+    plan = [(-2.0, 0.0), (-1.0, 0.0), (0.0, 0.0), (1.0, 0.0), (2.0, 0.0), (0.5, 0.0),
+            (0.0, 0.0625), (0.0, -0.0625), (0.0, 0.25), (0.0, -0.25), (0.0, 0.5), (0.0, -0.5),
+            (-10.0, 0.0), (-4.5, 0.0), (4.0, 0.0), (10.0, 0.0)]
+    for cs, (offset, drift) in zip(scn.stream.carriers, plan):
         cs.tau0 = q12(offset)
-    for symbol in range(2, 7):
+        cs.drift = q12(drift)
+    for symbol in range(2, scn.stream.symbols):
         state_reads(scn, symbol, range(16))
     return scn
 
@@ -386,7 +389,7 @@ def reset_min():
     return scn
 
 
-SCENARIOS = [workload, boundary16, extended_prefix, search_edges, realign_edges, zero_flat,
+SCENARIOS = [workload, boundary16, extended_prefix, tracking, realign_edges, zero_flat,
              settle, config_change, write_collide, reset_datapath, reset_ahb, reset_min]
 
 
@@ -442,21 +445,19 @@ def check_settling(scn):
             raise SystemExit("settle: carrier %d moves away from its final value" % q)
 
 
-def check_search_edges(scn):
-    """A start beyond either end of the window steps the estimate by exactly L/2."""
-    low_edge, high_edge = 0x100, 0x100 | (params.SEARCH_LAGS - 1)
+def check_tracking(scn):
+    """Noise puts peaks on the edge lags while the start lies inside the window, and a start beyond
+    the window first peaks on its own edge."""
+    edges = 0
     for q, cs in enumerate(scn.stream.carriers):
-        reads = loop_reads(scn, q)
         offset = cs.tau0 / Q12
-        if offset <= -HALF and (reads[0][0] != -HALF << 24 or reads[0][2] & 0x1FF != low_edge):
-            raise SystemExit("search_edges: carrier %d took no low edge step" % q)
-        if offset >= HALF and (reads[0][0] != HALF << 24 or reads[0][2] & 0x1FF != high_edge):
-            raise SystemExit("search_edges: carrier %d took no high edge step" % q)
-    # The capture in flight at the first step lands on the same value
-    if [tau for tau, _, _ in loop_reads(scn, 9)[:2]] != [HALF << 24] * 2:
-        raise SystemExit("search_edges: carrier 9 overshoots its first step")
-    if -2 * HALF << 24 not in [tau for tau, _, _ in loop_reads(scn, 3)]:
-        raise SystemExit("search_edges: carrier 3 took no second edge step")
+        peaks = [peak & 0x1FF for _, _, peak in loop_reads(scn, q)]
+        if -HALF <= offset < HALF:
+            edges += sum(p >> 8 for p in peaks[8:])
+        elif (0x100 if offset < 0 else 0x100 | (params.SEARCH_LAGS - 1)) not in peaks[:3]:
+            raise SystemExit("tracking: carrier %d at %.2f never peaks on its edge" % (q, offset))
+    if edges < 3:
+        raise SystemExit("tracking: only %d edge peaks with the start inside the window" % edges)
 
 
 def symbol_of(scn, time):
@@ -563,7 +564,7 @@ def check_config_change(scn):
             raise SystemExit("config_change: carrier %d is not switched off at the end of its tail" % q)
 
 
-CHECKS = {"settle": check_settling, "search_edges": check_search_edges, "realign_edges": check_realign_edges,
+CHECKS = {"settle": check_settling, "tracking": check_tracking, "realign_edges": check_realign_edges,
           "zero_flat": check_zero_flat, "config_change": check_config_change}
 
 

@@ -16,6 +16,8 @@ import generate  # noqa: E402
 from model import loop, params, resampler, search, stimulus as st  # noqa: E402
 
 L = params.SEARCH_LAGS
+KP = 0x2000
+KI = 0x0400
 
 
 def carrier_stream(offset, repeat=True, symbols=9):
@@ -54,6 +56,50 @@ def check_settled(estimates, true_start, tolerance=0.4):
     assert abs(estimates[-1] - estimates[-2]) < 1e-3, "still moving"
 
 
+def gaussian_stream(seed, symbols, start, drift, deviation=6000.0, pre=300):
+    """Gaussian I and Q with exact-copy prefixes. Symbol s starts start + s * drift samples after its
+    nominal start, as a phase ramp over the body's bins, so the copy holds for any delay."""
+    rng = np.random.default_rng(seed)
+    length = pre + (symbols + 1) * params.SYMBOL_NORMAL
+    samples = np.zeros(length, dtype=complex)
+    bins = np.fft.fftfreq(params.BODY) * params.BODY
+    for symbol in range(-1, symbols + 1):
+        begin = pre + symbol * params.SYMBOL_NORMAL + start + symbol * drift
+        whole = int(np.floor(begin))
+        spectrum = rng.standard_normal(params.BODY) + 1j * rng.standard_normal(params.BODY)
+        spectrum *= np.exp(-2j * np.pi * bins * (begin - whole) / params.BODY)
+        body = np.fft.ifft(spectrum) * np.sqrt(params.BODY) * deviation
+        n = np.arange(max(int(np.ceil(begin)), 0), min(int(np.ceil(begin + params.SYMBOL_NORMAL + drift)), length))
+        samples[n] = body[(n - whole - params.CP_NORMAL) % params.BODY]
+    quantized = [np.clip(np.round(part), -32768, 32767).astype(np.int64) for part in (samples.real, samples.imag)]
+    return quantized[0], quantized[1], pre
+
+
+def follow(seed, symbols, start, drift):
+    """(symbol, estimate minus true start, OFFSET) in samples after each update, at the reset gains."""
+    stream_i, stream_q, pre = gaussian_stream(seed, symbols, start, drift)
+    state = loop.CarrierState()
+    history = [state, state]
+    rows = []
+    for symbol in range(1, symbols):
+        record = search.capture_record(stream_i, stream_q, 0, pre + symbol * params.SYMBOL_NORMAL,
+                                       history[-2].timing, 0, params.RESET_VALUES[params.RHO])
+        state = loop.update(state, record, KP, KI, 0)
+        history.append(state)
+        truth = start + (symbol + 1) * drift
+        rows.append((symbol + 1, state.tau / 2 ** 24 - truth, state.nu / 2 ** 24))
+    return rows
+
+
+def check_followed(rows, drift, settled):
+    """From symbol `settled` on, within two samples of the true start and OFFSET within 0.1 of the drift."""
+    late = [row for row in rows if row[0] >= settled]
+    worst = max(abs(error) for _, error, _ in late)
+    assert worst <= 2.0, "%.2f samples from the true start after symbol %d" % (worst, settled)
+    offset = np.mean([nu for _, _, nu in late])
+    assert abs(offset - drift) <= 0.1, "mean OFFSET %.3f for a drift of %.4f" % (offset, drift)
+
+
 def test_prefix_is_a_copy_of_the_body_end():
     for offset in (0.0, 3.0, 0.3, -2.7):
         spec, stream = carrier_stream(offset, repeat=False)
@@ -82,6 +128,45 @@ def test_centre_of_the_lag_entries_is_caught():
     assert abs(track(2.0, centre_q24=(L // 2) << 24)[-1] - track(2.0)[-1]) < 1e-6
     with pytest.raises(AssertionError):
         check_settled(track(2.0, centre_q24=(L - 1) << 23), 2.0)
+
+
+def test_gaussian_stream_has_exact_copies():
+    stream_i, stream_q, pre = gaussian_stream(3, 3, 2.0, 0.0)
+    start = pre + params.SYMBOL_NORMAL + 2
+    prefix = np.arange(start, start + params.CP_NORMAL)
+    assert np.array_equal(stream_i[prefix], stream_i[prefix + params.BODY])
+    assert np.array_equal(stream_q[prefix], stream_q[prefix + params.BODY])
+    assert 5700 < np.std(stream_i[pre:]) < 6300
+
+
+@pytest.mark.parametrize("start", [-2.0, -1.0, 0.0, 1.0, 2.0])
+def test_fixed_start_is_held(start):
+    # Noise puts about one peak in 40 on an edge lag while the start lies well inside the window
+    for seed in range(8):
+        check_followed(follow(100 + seed, 60, start, 0.0), 0.0, 20)
+
+
+@pytest.mark.parametrize("drift", [0.0625, -0.0625, 0.25, -0.25])
+def test_drift_is_followed(drift):
+    for seed in range(8):
+        check_followed(follow(200 + seed, 60, 0.0, drift), drift, 20)
+
+
+@pytest.mark.parametrize("drift, settled", [(0.5, 30), (-0.5, 30), (0.75, 80), (-0.75, 30), (1.0, 130), (-1.0, 40)])
+def test_drift_up_to_the_clamp_is_followed(drift, settled):
+    # The window reaches 3 samples late and 4 early and the capture's timing is a symbol old, so a
+    # late-moving start settles more slowly
+    for seed in range(4):
+        check_followed(follow(300 + seed, settled + 30, 0.0, drift), drift, settled)
+
+
+@pytest.mark.parametrize("start", [-10.0, 10.0])
+def test_start_beyond_the_window_is_approached(start):
+    for seed in range(4):
+        rows = follow(400 + seed, 80, start, 0.0)
+        errors = [abs(error) for _, error, _ in rows]
+        assert all(b < a for a, b in zip(errors[:6], errors[1:6])), "no steady approach: %s" % errors[:6]
+        check_followed(rows, 0.0, 50)
 
 
 def test_special_records():
