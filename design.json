@@ -77,7 +77,7 @@
       "tests/cases/reset_ahb.hex",
       "tests/cases/reset_min.hex"
     ],
-    "seconds": 36,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=101",

@@ -72,7 +72,7 @@
       "tests/cases/reset_ahb.hex",
       "tests/cases/reset_min.hex"
     ],
-    "seconds": 36,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [

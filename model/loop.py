@@ -66,12 +66,11 @@ def update(state, record, kp, ki, threshold, lags=params.SEARCH_LAGS):
     if record.extended or low:
         kind = "hold"
         new = state
-    elif edge:
-        kind = "edge"
-        target = record.timing - lags // 2 if record.peak == 0 else record.timing + lags // 2
-        new = clamp(replace(state, count=state.count + 1), target << 24)
     else:
         kind = "normal"
+        # An edge peak has one neighbour, so it is taken at its own lag
+        if edge:
+            delta = 0
         measured = ((record.timing + record.peak - lags // 2) << 24) + (delta << 12)
         error = measured - state.tau
         tau = state.tau + state.nu + ((kp * error) >> 16)

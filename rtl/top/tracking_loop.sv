@@ -138,7 +138,6 @@ module tracking_loop (
   logic signed [33:0] prepare_denominator;
   logic signed [32:0] prepare_numerator;
   logic [10:0] prepare_measured;
-  logic [10:0] prepare_edge;
 
   // Division, one six-step unit used in two passes
   logic [33:0] divide_remainder;
@@ -155,7 +154,6 @@ module tracking_loop (
   logic [33:0] first_divisor;
   logic [5:0]  first_quotient;
   logic [10:0] first_measured;
-  logic [10:0] first_edge;
   logic        second_valid;
   logic [3:0]  second_carrier;
   logic [4:0]  second_lag;
@@ -164,7 +162,6 @@ module tracking_loop (
   logic        second_negative;
   logic [10:0] second_quotient;
   logic [10:0] second_measured;
-  logic [10:0] second_edge;
 
   // Measured start
   logic [11:0] delta_magnitude;
@@ -174,7 +171,6 @@ module tracking_loop (
   logic [4:0]  measure_lag;
   logic [3:0]  measure_flags;
   logic signed [34:0] measure_start;
-  logic [10:0] measure_edge;
   logic signed [33:0] measure_tau;
   logic signed [31:0] measure_offset;
 
@@ -187,7 +183,6 @@ module tracking_loop (
   logic [3:0]  apply_carrier;
   logic [4:0]  apply_lag;
   logic [3:0]  apply_flags;
-  logic [10:0] apply_edge;
   logic signed [33:0] apply_tau;
   logic signed [31:0] apply_offset;
   logic signed [35:0] apply_error;
@@ -196,7 +191,6 @@ module tracking_loop (
   logic signed [37:0] tau_sum;
   logic signed [37:0] offset_sum;
   logic [31:0] offset_update;
-  logic signed [37:0] update_target;
   logic [34:0] update_clamp;
   logic        write_field;
   logic        write_allowed;
@@ -315,7 +309,6 @@ module tracking_loop (
     prepare_numerator <= numerator;
     prepare_negative <= !numerator[32];
     prepare_measured <= measured_whole;
-    prepare_edge <= (record_lag == 5'd0) ? measured_whole : measured_whole + 11'sd1;
   end
 
   // Division: pass one takes quotient bits 11 to 6 from the parabola terms and
@@ -357,7 +350,6 @@ module tracking_loop (
     first_divisor <= denominator_magnitude;
     first_quotient <= divide_quotient_next;
     first_measured <= prepare_measured;
-    first_edge <= prepare_edge;
 
     second_carrier <= first_carrier;
     second_lag <= first_lag;
@@ -366,14 +358,14 @@ module tracking_loop (
     second_negative <= first_negative;
     second_quotient <= {first_quotient, divide_quotient_next[5:1]};
     second_measured <= first_measured;
-    second_edge <= first_edge;
   end
 
-  // Delta in Q12 and the measured start
+  // Delta in Q12 and the measured start. An edge peak has one neighbour, so
+  // it is taken at its own lag.
   assign delta_magnitude = second_saturate ? 12'd2048 : {1'b0, second_quotient};
 
   always_comb begin
-    if (second_flags[1]) begin
+    if (second_flags[1] || second_flags[0]) begin
       delta = '0;
     end else if (second_negative) begin
       delta = -13'(delta_magnitude);
@@ -397,7 +389,6 @@ module tracking_loop (
     measure_lag <= second_lag;
     measure_flags <= second_flags;
     measure_start <= {second_measured, 24'd0} + (35'(delta) <<< 12);
-    measure_edge <= second_edge;
     if (state_write && state_carrier == second_carrier) begin
       measure_tau <= {state_timing, state_phase};
       measure_offset <= state_offset;
@@ -425,7 +416,6 @@ module tracking_loop (
     apply_carrier <= measure_carrier;
     apply_lag <= measure_lag;
     apply_flags <= measure_flags;
-    apply_edge <= measure_edge;
     apply_tau <= measure_tau;
     apply_offset <= measure_offset;
     apply_error <= error;
@@ -436,8 +426,7 @@ module tracking_loop (
   assign tau_sum = 38'(apply_tau) + 38'(apply_offset) + 38'(apply_proportional);
   assign offset_sum = 38'(apply_offset) + 38'(product >>> 16);
   assign offset_update = clamp_offset(offset_sum);
-  assign update_target = apply_flags[0] ? {{3{apply_edge[10]}}, apply_edge, 24'd0} : tau_sum;
-  assign update_clamp = clamp_timing(update_target);
+  assign update_clamp = clamp_timing(tau_sum);
 
   // Register write. It waits while a record is in the first cycle of its
   // update, and while the second cycle belongs to another carrier.
@@ -476,7 +465,7 @@ module tracking_loop (
   assign state_carrier = write_enable ? register_carrier : apply_carrier;
   assign state_timing = write_enable ? written_clamp[33:24] : update_clamp[33:24];
   assign state_phase = write_enable ? written_clamp[23:0] : update_clamp[23:0];
-  assign state_offset = write_enable ? written_offset : (apply_flags[0] ? apply_offset : offset_update);
+  assign state_offset = write_enable ? written_offset : offset_update;
 
   // Reset goes through the shared buses, with every carrier's clock open
   assign state_timing_in = reset_n ? state_timing : '0;

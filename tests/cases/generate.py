@@ -130,10 +130,12 @@ def realign_edges():
     register = params.carrier_register
     plan = {0: (220, 226.3), 1: (220, 232.0), 2: (-220, -227.2), 3: (-220, -235.0),
             4: (200, 203.6), 5: (-200, -197.5), 6: (224, 224.0), 7: (-224, -226.0),
-            8: (221, 229.5), 9: (-221, -229.5)}
+            8: (224, 229.5), 9: (-224, -229.5)}
     for q, (start, offset) in plan.items():
         scn.stream.carriers[q].tau0 = q12(offset)
         scn.add(sc.SETUP, sc.WRITE, register(params.TIMING_INT, q), start & 0x3FF)
+    # T holds to 224 with any mu, so the high edge peak needs a fraction to start from
+    scn.add(sc.SETUP, sc.WRITE, register(params.TIMING_FRAC, 8), 0xC00000)
     for q in range(10, 16):
         scn.stream.carriers[q].tau0 = q12(0.5 * (q - 12))
 
@@ -434,12 +436,14 @@ def loop_reads(scn, q):
 
 
 def check_settling(scn):
-    """The loop state of every carrier approaches its final value from one side."""
+    """The loop state of every carrier approaches its final value and crosses it at most once. The
+    one crossing comes from edge peaks in the captures in flight, which can't be interpolated."""
     for q in range(params.CARRIERS):
         taus = [tau for tau, _, _ in loop_reads(scn, q)]
         final = taus[-1]
         distances = [tau - final for tau in taus]
-        if any(d * distances[0] < 0 for d in distances):
+        signs = [d > 0 for d in distances if d]
+        if sum(a != b for a, b in zip(signs, signs[1:])) > 1:
             raise SystemExit("settle: carrier %d crosses its final value: %s" % (q, distances))
         if any(abs(b) > abs(a) for a, b in zip(distances, distances[1:])):
             raise SystemExit("settle: carrier %d moves away from its final value" % q)
@@ -486,7 +490,8 @@ def check_realign_edges(scn):
     limit = params.T_LIMIT << 24
     first = {q: loop_reads(scn, q) for q in range(params.CARRIERS)}
     facts = {
-        "edge step clamped": first[8][0][0] == limit and first[9][0][0] == -limit,
+        "edge peak clamped": first[8][0][0] == limit and first[9][0][0] == -limit
+                             and all(r[2] & 0x100 for r in (first[8][0], first[9][0])),
         "update clamped": first[7][0][0] == -limit,
         "timing writes clamped": [r[0] for r in first[13] if abs(r[0]) == limit] == [limit]
                                  and [r[0] for r in first[14] if abs(r[0]) == limit] == [-limit],

@@ -170,26 +170,33 @@ def test_start_beyond_the_window_is_approached(start):
 
 
 def test_special_records():
+    # An edge peak is an ordinary measurement at its own lag, without interpolation
     state = loop.CarrierState(tau=5 << 24, nu=1234)
     edge_low = search.Record(0, 0, 0, 1000, 900, 5000, 3, 0)
     edge_high = replace(edge_low, peak=L - 1)
-    assert loop.update(state, edge_low, 0x2000, 0x400, 0).tau == (3 - L // 2) << 24
-    assert loop.update(state, edge_high, 0x2000, 0x400, 0).tau == (3 + L // 2) << 24
-    assert loop.update(state, edge_low, 0x2000, 0x400, 0).nu == 1234
+    assert loop.interpolate(edge_low)[0] != 0
+    for edge, lag_offset in ((edge_low, -L // 2), (edge_high, L // 2 - 1)):
+        error = ((3 + lag_offset) << 24) - state.tau
+        after = loop.update(state, edge, KP, KI, 0)
+        assert after.tau == state.tau + state.nu + ((KP * error) >> 16)
+        assert after.nu == state.nu + ((KI * error) >> 16)
+        assert after.count == 1 and after.last_peak & 0x1FF == 0x100 | edge.peak
     flat = search.Record(0, 5, 1000, 1000, 1000, 5000, 0, 0)
     assert loop.interpolate(flat) == (0, True)
-    assert loop.update(state, flat, 0x2000, 0x400, 0).last_peak & 0x200
+    assert loop.update(state, flat, KP, KI, 0).last_peak & 0x200
     for held in (replace(flat, extended=1), replace(flat, energy=10)):
-        after = loop.update(state, held, 0x2000, 0x400, 100)
+        after = loop.update(state, held, KP, KI, 100)
         assert (after.tau, after.nu, after.count) == (state.tau, state.nu, state.count)
-    for edge, step in ((edge_high, 1), (edge_low, -1)):
-        # An edge step onto the limit is not clamped, one past it is
-        start = step * (params.T_LIMIT - L // 2)
-        onto = loop.update(loop.CarrierState(tau=start << 24), replace(edge, timing=start), 0x2000, 0, 0)
-        past = loop.update(loop.CarrierState(tau=start << 24), replace(edge, timing=start + step), 0x2000, 0, 0)
-        assert (onto.tau, onto.limit) == (step * params.T_LIMIT << 24, False)
-        assert (past.tau, past.limit) == (step * params.T_LIMIT << 24, True)
-    held_edge = loop.update(state, replace(edge_low, extended=1), 0x2000, 0x400, 0)
+    # At half gain from one sample inside the limit, an edge measurement two samples out lands on
+    # the limit, and one that leaves T beyond it is clamped with mu = 0
+    limit = params.T_LIMIT
+    for edge, step, onto_timing, past_timing in ((edge_high, 1, limit - 2, limit), (edge_low, -1, 3 - limit, 2 - limit)):
+        inside = loop.CarrierState(tau=step * (limit - 1) << 24)
+        onto = loop.update(inside, replace(edge, timing=onto_timing), 0x8000, 0, 0)
+        past = loop.update(inside, replace(edge, timing=past_timing), 0x8000, 0, 0)
+        assert (onto.tau, onto.limit) == (step * limit << 24, False)
+        assert (past.tau, past.limit) == (step * limit << 24, True)
+    held_edge = loop.update(state, replace(edge_low, extended=1), KP, KI, 0)
     assert (held_edge.tau, held_edge.nu, held_edge.count) == (state.tau, state.nu, state.count)
 
 
