@@ -34,8 +34,8 @@ argument.
      - ``settle`` and the model's own test of the lag centre.
    * - A peak at lag 0 or L-1 has no neighbour, a parabola through an edge can give a minimum, and all-zero input gives 0/0.
      - serious
-     - An edge peak sets the timing from the capture's own timing plus or minus L/2 and leaves the integrator alone. A denominator that is not negative gives delta = 0, delta is clamped to one half, and energy below the threshold gives no update.
-     - ``search_edges`` (offset beyond the window, both sides) and ``zero_flat`` (zero input and a flat metric, no X on any output).
+     - An edge peak is taken at its own lag with delta = 0. A denominator that is not negative gives delta = 0, delta is clamped to one half, and energy below the threshold gives no update.
+     - ``tracking`` (starts beyond the window, both sides) and ``zero_flat`` (zero input and a flat metric, no X on any output).
    * - Holding the divider in reset stopped ``clk_quarter``, so a bus access to a datapath register could wait for the whole reset. A handshake reset on one side only completed or replayed a transfer.
      - serious
      - The divider runs through reset. The datapath reset status is synchronized into ``clk_ahb`` and such accesses end with ERROR. Either reset clears both ends of the handshake.
@@ -106,8 +106,12 @@ argument.
      - Run top-place-2: 8 to 31 ps at the lane pins and a spread of 10 ps. Sign-off clock-pin slew of the routed top is still to come.
    * - Two edge peaks in a row (the second from a capture already in flight) each stepped the estimate by L/2, so the estimate overshot to -16 and the loop cycled with windows up to 8 samples early or 9 late.
      - serious
-     - An edge peak sets the estimate to the capture's own timing plus or minus L/2, so the second edge peak lands on the same value.
-     - ``search_edges``: a true start of -8 settles at -8 after the first step.
+     - An edge peak is an ordinary measurement, and its error is taken against the loop's current estimate, so the second edge peak moves the estimate by the loop's gain alone.
+     - ``tracking``: starts of -10, -4.5, +4.0 and +10 against the model. The model's own test of starts at -10 and +10, which close in at every symbol and settle.
+   * - With 8 lags the peak of one symbol moves by a lag or two, so noise put a few percent of the peaks on lag 0 or lag 7 while the start lay well inside the window. The edge step took each for a start beyond the window, and the updates after the jump pulled ``nu`` away. At a fixed start the estimate strayed 3 to 4 samples with ``OFFSET`` between -0.33 and +0.05 sample per symbol, and drifts of 0.0625 and 0.25 sample per symbol were not followed.
+     - serious
+     - An edge peak is a measurement at its own lag with delta = 0 and gets the normal update, so the edge noise averages out, and a start beyond the window is approached at the loop's rate. The search size is unchanged. The loop follows drifts up to its clamp but settles slowly on a late-moving start near it, and the plan gives the range.
+     - ``tracking``: fixed starts from -2 to +2 and drifts up to a quarter sample per symbol, against the true start. The model's own tests of Gaussian symbols at fixed starts and at drifts up to the clamp.
    * - Shadow values taken at the old window start were too late, because the delayed stream's window start (544) is the first FFT sample, so a correction to an earlier start lost samples that were already discarded.
      - serious
      - The shadow is applied at output 144 of each symbol, which is after the update deadline and the previous window and before any new start with its filter history.

@@ -360,8 +360,14 @@ window). At the limit the timing is clamped, the carrier's bit in
 limit. Software must then move the deframer's symbol reference by whole
 samples and write the carrier's ``TIMING_INT`` (0x100 + 16 n) to match, or
 re-enable the carrier so that it seeds again. The block does not re-centre
-itself, because the deframer's reference has to move with it. The drift that
-the loop can follow is clamped to one sample per symbol (about 228 ppm).
+itself, because the deframer's reference has to move with it.
+
+The loop follows a constant drift up to its clamp of one sample per symbol
+(about 228 ppm). From a newly enabled carrier it settles within about 25
+symbols up to half a sample per symbol (114 ppm) in either direction. Above
+that it takes longer, up to about 110 symbols for a start that moves late
+near the clamp (design plan, Tracking range). A known drift can be written
+to ``OFFSET`` to start the loop from it.
 
 Test
 ----

@@ -224,7 +224,7 @@ forms, with 24 fraction bits:
 * ``step = (nu * 15308) >>> 26``, the drift per sample (15308 is
   2^26 / 4384 rounded).
 
-Three cases make no normal update:
+Three cases differ from an interpolated measurement:
 
 .. list-table::
    :header-rows: 1
@@ -232,15 +232,27 @@ Three cases make no normal update:
    * - Case
      - Outcome
    * - ``p = 0`` or ``p = L-1``
-     - ``tau = T_cap - L/2`` or ``T_cap + L/2``, fraction zero; ``nu`` unchanged
+     - ``delta = 0``, then the normal update
    * - ``den >= 0``
      - ``delta = 0``, then the normal update
    * - ``E(p) < ENERGY_THRESHOLD``, or the extended-prefix flag
-     - no update; ``tau`` and ``nu`` unchanged, also on an edge peak
+     - no update; ``tau`` and ``nu`` unchanged
 
-On an edge peak the estimate is set from the capture's own ``T_cap``, never
-stepped from the current estimate, so a second edge peak from a capture that
-was already in flight lands on the same value.
+An edge peak has only one neighbour, so it is taken at its own lag. Noise
+moves the peak of one symbol by a lag or two, and an edge peak from a start
+inside the window is then averaged like any other measurement. A start that
+lies beyond the window peaks on that edge at every symbol and is approached
+at the loop's rate.
+
+At the reset gains, take a carrier that is enabled with ``tau = 0`` and
+``nu = 0``, whose true start lies -L/2 to L/2 - 1 samples from ``rx_sop`` and drifts
+by at most a quarter sample per symbol (57 ppm), and whose symbols are
+noise-like with a prefix that is an exact copy. Counting the symbol whose
+``rx_sop`` seeds the carrier as symbol 0, the estimate that the window of
+symbol 20 or any later symbol uses lies within two samples of the true start,
+about the scatter of one measurement, and ``OFFSET`` over those symbols
+averages to within 0.1 sample per symbol of the drift. Larger drifts up to
+the clamp are followed too, but settle later (design plan, Tracking range).
 
 After an update, ``T``, ``mu`` and ``step`` are sent to the lane. The path
 from the ``clk_half`` edge that presents the record to the ``clk_core`` edge at

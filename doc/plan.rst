@@ -125,7 +125,7 @@ LVT SS libraries, was:
      - 13,353
 
 So L is 8, set once in ``aligner_pkg``. The search then covers offsets -4 to
-+3 around the tracked start, and an edge peak steps the timing by 4 samples.
++3 around the tracked start, which sets the loop's reach (see Tracking range).
 The lane is still far above the estimate of 27,000 cells (the flow's own
 synthesis, with its speed mapping, gives more, see Sizes), and the outline is
 derived from the synthesized area below rather than from the estimate.
@@ -157,6 +157,63 @@ the next window start (288 at least) with its three samples of filter history.
 A capture latches its timing at sample 2,048 of the symbol before, so symbol
 n's result first moves the capture of symbol n+2, and the loop forms its error
 against its own current estimate, never against the capture's timing alone.
+
+Tracking range
+~~~~~~~~~~~~~~
+
+The loop is a proportional-integral loop on the measured start, with KP = 1/8
+and KI = 1/64 at reset. Its two poles lie at a radius of 0.94, so an offset
+decays with a time constant of about 17 symbols, and a constant drift is
+followed with no standing error once ``nu`` equals it.
+
+Neighbouring lags differ by one pair in 288, so the peak of one symbol moves
+by a lag or two with the data. At eight lags a few percent of the peaks land
+on lag 0 or lag 7 while the start lies well inside the window. We take such
+an edge peak as a measurement at its own lag, without interpolation, and give
+it the normal update, so that this noise averages out like any other. A start
+beyond the window peaks on its edge at every symbol, which holds the error to
+3 or 4 samples. The loop still gets there at its own rate: a start 10
+samples out settles in about 40 symbols, after one overshoot of up to 4.5
+samples from the integrator.
+
+A capture uses the timing of the symbol before, so a drifting start lies
+about one symbol's drift past ``T_cap`` even when the loop has caught up.
+The window reaches 3 samples late and 4 early, which leaves less room for a
+start that moves late. While the loop catches up with such a start, the
+error that it sees is held to about 3 samples less the drift, so ``nu`` grows
+slowly, and at the clamp ``nu`` can't pass the drift to make up the lag. The reference model with Gaussian symbols (standard deviation 6000,
+exact-copy prefixes, 16 seeds from ``tau = 0`` and ``nu = 0``) gives the
+symbol from which the estimate stays within two samples of the true start.
+Symbol 2 is the first that has a measured estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drift (sample per symbol)
+     - Offset (ppm)
+     - Settled, start moving late
+     - Settled, start moving early
+   * - 0.25
+     - 57
+     - 2
+     - 14
+   * - 0.5
+     - 114
+     - 24
+     - 18
+   * - 0.75
+     - 171
+     - 69
+     - 22
+   * - 1
+     - 228
+     - 111
+     - 28
+
+Once settled, ``OFFSET`` averages to the drift within 0.03 sample per symbol
+in every case. So the loop follows any drift up to its clamp, and at the reset
+gains it settles within about 25 symbols up to half a sample per symbol
+either way. The 10 ppm of the realignment window is 0.044 sample per symbol.
 
 Clocks
 ------
