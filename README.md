@@ -60,12 +60,18 @@ Open items stand in `signoff/pending` and in the review table.
 
 ## Status
 
-The RTL was frozen at commit b14708d. The only change since is the scan
+The RTL was frozen at commit b14708d. Two changes came since. The scan
 interface (17582d0): the chain report showed 1,031 flops in a lane chain and
 1,405 in a top chain against 1,000, so a lane has nine chains and the top six,
-78 scan ports in all. The RTL of both levels passes its twelve bench runs
-against the reference model with full line and branch coverage, and the
-gate-level runs pass on both netlists of both levels.
+78 scan ports in all. The tracking loop's edge rule (70ffaa0): a peak on the
+first or last lag is now an ordinary measurement at its own lag, because the
+step that the loop took on it made a fixed start stray by 3 to 4 samples and
+lost a drift (design review). This change is in the top's loop alone, and
+the top's layout, netlists and the gate-level runs below predate it. The RTL
+of both levels passes its twelve bench runs against the reference model with
+full line and branch coverage (top-mutants-2 for both on the new loop),
+and the gate-level runs passed on both netlists of both levels before the
+loop change.
 
 The lane (lane-route-5, lane-signoff-5) passes its whole sign-off run:
 setup +0.3 ps at SS, hold +7.1 ps at FF in mode shift and +10.0 ps in mode
