@@ -110,14 +110,17 @@ def extended_prefix():
     return scn
 
 
-def search_edges():
-    scn = base("search_edges", 104, 7)
-    # With 8 lags, lag k is a start of k - 4 samples from T_cap, so -4 and +3 are the edge lags
-    offsets = [-4.0, -4.5, -6.0, -10.0, 4.5, 6.0, 10.0, 3.7,
-               -3.8, 4.0, -4.25, 7.5, -7.5, 3.95, 0.0, -1.65]
-    for cs, offset in zip(scn.stream.carriers, offsets):
+def tracking():
+    # Reset gains and RHO. Starts and drifts (samples, samples per symbol): fixed starts, drifts of
+    # either sign, then starts beyond the window at both ends.
+    scn = base("tracking", 113, 32, rho=None)
+    plan = [(-2.0, 0.0), (-1.0, 0.0), (0.0, 0.0), (1.0, 0.0), (2.0, 0.0), (0.5, 0.0),
+            (0.0, 0.0625), (0.0, -0.0625), (0.0, 0.25), (0.0, -0.25), (0.0, 0.5), (0.0, -0.5),
+            (-10.0, 0.0), (-4.5, 0.0), (4.0, 0.0), (10.0, 0.0)]
+    for cs, (offset, drift) in zip(scn.stream.carriers, plan):
         cs.tau0 = q12(offset)
-    for symbol in range(2, 7):
+        cs.drift = q12(drift)
+    for symbol in range(2, scn.stream.symbols):
         state_reads(scn, symbol, range(16))
     return scn
 
@@ -127,10 +130,12 @@ def realign_edges():
     register = params.carrier_register
     plan = {0: (220, 226.3), 1: (220, 232.0), 2: (-220, -227.2), 3: (-220, -235.0),
             4: (200, 203.6), 5: (-200, -197.5), 6: (224, 224.0), 7: (-224, -226.0),
-            8: (221, 229.5), 9: (-221, -229.5)}
+            8: (224, 229.5), 9: (-224, -229.5)}
     for q, (start, offset) in plan.items():
         scn.stream.carriers[q].tau0 = q12(offset)
         scn.add(sc.SETUP, sc.WRITE, register(params.TIMING_INT, q), start & 0x3FF)
+    # T holds to 224 with any mu, so the high edge peak needs a fraction to start from
+    scn.add(sc.SETUP, sc.WRITE, register(params.TIMING_FRAC, 8), 0xC00000)
     for q in range(10, 16):
         scn.stream.carriers[q].tau0 = q12(0.5 * (q - 12))
 
@@ -389,7 +394,7 @@ def reset_min():
     return scn
 
 
-SCENARIOS = [workload, boundary16, extended_prefix, search_edges, realign_edges, zero_flat,
+SCENARIOS = [workload, boundary16, extended_prefix, tracking, realign_edges, zero_flat,
              settle, config_change, write_collide, reset_datapath, reset_ahb, reset_min]
 
 
@@ -434,32 +439,32 @@ def loop_reads(scn, q):
 
 
 def check_settling(scn):
-    """The loop state of every carrier approaches its final value from one side."""
+    """The loop state of every carrier approaches its final value and crosses it at most once. The
+    one crossing comes from edge peaks in the captures in flight, which can't be interpolated."""
     for q in range(params.CARRIERS):
         taus = [tau for tau, _, _ in loop_reads(scn, q)]
         final = taus[-1]
         distances = [tau - final for tau in taus]
-        if any(d * distances[0] < 0 for d in distances):
+        signs = [d > 0 for d in distances if d]
+        if sum(a != b for a, b in zip(signs, signs[1:])) > 1:
             raise SystemExit("settle: carrier %d crosses its final value: %s" % (q, distances))
         if any(abs(b) > abs(a) for a, b in zip(distances, distances[1:])):
             raise SystemExit("settle: carrier %d moves away from its final value" % q)
 
 
-def check_search_edges(scn):
-    """A start beyond either end of the window steps the estimate by exactly L/2."""
-    low_edge, high_edge = 0x100, 0x100 | (params.SEARCH_LAGS - 1)
+def check_tracking(scn):
+    """Noise puts peaks on the edge lags while the start lies inside the window, and a start beyond
+    the window first peaks on its own edge."""
+    edges = 0
     for q, cs in enumerate(scn.stream.carriers):
-        reads = loop_reads(scn, q)
         offset = cs.tau0 / Q12
-        if offset <= -HALF and (reads[0][0] != -HALF << 24 or reads[0][2] & 0x1FF != low_edge):
-            raise SystemExit("search_edges: carrier %d took no low edge step" % q)
-        if offset >= HALF and (reads[0][0] != HALF << 24 or reads[0][2] & 0x1FF != high_edge):
-            raise SystemExit("search_edges: carrier %d took no high edge step" % q)
-    # The capture in flight at the first step lands on the same value
-    if [tau for tau, _, _ in loop_reads(scn, 9)[:2]] != [HALF << 24] * 2:
-        raise SystemExit("search_edges: carrier 9 overshoots its first step")
-    if -2 * HALF << 24 not in [tau for tau, _, _ in loop_reads(scn, 3)]:
-        raise SystemExit("search_edges: carrier 3 took no second edge step")
+        peaks = [peak & 0x1FF for _, _, peak in loop_reads(scn, q)]
+        if -HALF <= offset < HALF:
+            edges += sum(p >> 8 for p in peaks[8:])
+        elif (0x100 if offset < 0 else 0x100 | (params.SEARCH_LAGS - 1)) not in peaks[:3]:
+            raise SystemExit("tracking: carrier %d at %.2f never peaks on its edge" % (q, offset))
+    if edges < 3:
+        raise SystemExit("tracking: only %d edge peaks with the start inside the window" % edges)
 
 
 def symbol_of(scn, time):
@@ -488,7 +493,8 @@ def check_realign_edges(scn):
     limit = params.T_LIMIT << 24
     first = {q: loop_reads(scn, q) for q in range(params.CARRIERS)}
     facts = {
-        "edge step clamped": first[8][0][0] == limit and first[9][0][0] == -limit,
+        "edge peak clamped": first[8][0][0] == limit and first[9][0][0] == -limit
+                             and all(r[2] & 0x100 for r in (first[8][0], first[9][0])),
         "update clamped": first[7][0][0] == -limit,
         "timing writes clamped": [r[0] for r in first[13] if abs(r[0]) == limit] == [limit]
                                  and [r[0] for r in first[14] if abs(r[0]) == limit] == [-limit],
@@ -566,7 +572,7 @@ def check_config_change(scn):
             raise SystemExit("config_change: carrier %d is not switched off at the end of its tail" % q)
 
 
-CHECKS = {"settle": check_settling, "search_edges": check_search_edges, "realign_edges": check_realign_edges,
+CHECKS = {"settle": check_settling, "tracking": check_tracking, "realign_edges": check_realign_edges,
           "zero_flat": check_zero_flat, "config_change": check_config_change}
 
 

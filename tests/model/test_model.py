@@ -16,6 +16,8 @@ import generate  # noqa: E402
 from model import loop, params, resampler, search, stimulus as st  # noqa: E402
 
 L = params.SEARCH_LAGS
+KP = 0x2000
+KI = 0x0400
 
 
 def carrier_stream(offset, repeat=True, symbols=9):
@@ -54,6 +56,50 @@ def check_settled(estimates, true_start, tolerance=0.4):
     assert abs(estimates[-1] - estimates[-2]) < 1e-3, "still moving"
 
 
+def gaussian_stream(seed, symbols, start, drift, deviation=6000.0, pre=300):
+    """Gaussian I and Q with exact-copy prefixes. Symbol s starts start + s * drift samples after its
+    nominal start, as a phase ramp over the body's bins, so the copy holds for any delay."""
+    rng = np.random.default_rng(seed)
+    length = pre + (symbols + 1) * params.SYMBOL_NORMAL
+    samples = np.zeros(length, dtype=complex)
+    bins = np.fft.fftfreq(params.BODY) * params.BODY
+    for symbol in range(-1, symbols + 1):
+        begin = pre + symbol * params.SYMBOL_NORMAL + start + symbol * drift
+        whole = int(np.floor(begin))
+        spectrum = rng.standard_normal(params.BODY) + 1j * rng.standard_normal(params.BODY)
+        spectrum *= np.exp(-2j * np.pi * bins * (begin - whole) / params.BODY)
+        body = np.fft.ifft(spectrum) * np.sqrt(params.BODY) * deviation
+        n = np.arange(max(int(np.ceil(begin)), 0), min(int(np.ceil(begin + params.SYMBOL_NORMAL + drift)), length))
+        samples[n] = body[(n - whole - params.CP_NORMAL) % params.BODY]
+    quantized = [np.clip(np.round(part), -32768, 32767).astype(np.int64) for part in (samples.real, samples.imag)]
+    return quantized[0], quantized[1], pre
+
+
+def follow(seed, symbols, start, drift):
+    """(symbol, estimate minus true start, OFFSET) in samples after each update, at the reset gains."""
+    stream_i, stream_q, pre = gaussian_stream(seed, symbols, start, drift)
+    state = loop.CarrierState()
+    history = [state, state]
+    rows = []
+    for symbol in range(1, symbols):
+        record = search.capture_record(stream_i, stream_q, 0, pre + symbol * params.SYMBOL_NORMAL,
+                                       history[-2].timing, 0, params.RESET_VALUES[params.RHO])
+        state = loop.update(state, record, KP, KI, 0)
+        history.append(state)
+        truth = start + (symbol + 1) * drift
+        rows.append((symbol + 1, state.tau / 2 ** 24 - truth, state.nu / 2 ** 24))
+    return rows
+
+
+def check_followed(rows, drift, settled):
+    """From symbol `settled` on, within two samples of the true start and OFFSET within 0.1 of the drift."""
+    late = [row for row in rows if row[0] >= settled]
+    worst = max(abs(error) for _, error, _ in late)
+    assert worst <= 2.0, "%.2f samples from the true start after symbol %d" % (worst, settled)
+    offset = np.mean([nu for _, _, nu in late])
+    assert abs(offset - drift) <= 0.1, "mean OFFSET %.3f for a drift of %.4f" % (offset, drift)
+
+
 def test_prefix_is_a_copy_of_the_body_end():
     for offset in (0.0, 3.0, 0.3, -2.7):
         spec, stream = carrier_stream(offset, repeat=False)
@@ -84,27 +130,73 @@ def test_centre_of_the_lag_entries_is_caught():
         check_settled(track(2.0, centre_q24=(L - 1) << 23), 2.0)
 
 
+def test_gaussian_stream_has_exact_copies():
+    stream_i, stream_q, pre = gaussian_stream(3, 3, 2.0, 0.0)
+    start = pre + params.SYMBOL_NORMAL + 2
+    prefix = np.arange(start, start + params.CP_NORMAL)
+    assert np.array_equal(stream_i[prefix], stream_i[prefix + params.BODY])
+    assert np.array_equal(stream_q[prefix], stream_q[prefix + params.BODY])
+    assert 5700 < np.std(stream_i[pre:]) < 6300
+
+
+@pytest.mark.parametrize("start", [-2.0, -1.0, 0.0, 1.0, 2.0])
+def test_fixed_start_is_held(start):
+    # Noise puts about one peak in 40 on an edge lag while the start lies well inside the window
+    for seed in range(8):
+        check_followed(follow(100 + seed, 60, start, 0.0), 0.0, 20)
+
+
+@pytest.mark.parametrize("drift", [0.0625, -0.0625, 0.25, -0.25])
+def test_drift_is_followed(drift):
+    for seed in range(8):
+        check_followed(follow(200 + seed, 60, 0.0, drift), drift, 20)
+
+
+@pytest.mark.parametrize("drift, settled", [(0.5, 30), (-0.5, 30), (0.75, 80), (-0.75, 30), (1.0, 130), (-1.0, 40)])
+def test_drift_up_to_the_clamp_is_followed(drift, settled):
+    # The window reaches 3 samples late and 4 early and the capture's timing is a symbol old, so a
+    # late-moving start settles more slowly
+    for seed in range(4):
+        check_followed(follow(300 + seed, settled + 30, 0.0, drift), drift, settled)
+
+
+@pytest.mark.parametrize("start", [-10.0, 10.0])
+def test_start_beyond_the_window_is_approached(start):
+    for seed in range(4):
+        rows = follow(400 + seed, 80, start, 0.0)
+        errors = [abs(error) for _, error, _ in rows]
+        assert all(b < a for a, b in zip(errors[:6], errors[1:6])), "no steady approach: %s" % errors[:6]
+        check_followed(rows, 0.0, 50)
+
+
 def test_special_records():
+    # An edge peak is an ordinary measurement at its own lag, without interpolation
     state = loop.CarrierState(tau=5 << 24, nu=1234)
     edge_low = search.Record(0, 0, 0, 1000, 900, 5000, 3, 0)
     edge_high = replace(edge_low, peak=L - 1)
-    assert loop.update(state, edge_low, 0x2000, 0x400, 0).tau == (3 - L // 2) << 24
-    assert loop.update(state, edge_high, 0x2000, 0x400, 0).tau == (3 + L // 2) << 24
-    assert loop.update(state, edge_low, 0x2000, 0x400, 0).nu == 1234
+    assert loop.interpolate(edge_low)[0] != 0
+    for edge, lag_offset in ((edge_low, -L // 2), (edge_high, L // 2 - 1)):
+        error = ((3 + lag_offset) << 24) - state.tau
+        after = loop.update(state, edge, KP, KI, 0)
+        assert after.tau == state.tau + state.nu + ((KP * error) >> 16)
+        assert after.nu == state.nu + ((KI * error) >> 16)
+        assert after.count == 1 and after.last_peak & 0x1FF == 0x100 | edge.peak
     flat = search.Record(0, 5, 1000, 1000, 1000, 5000, 0, 0)
     assert loop.interpolate(flat) == (0, True)
-    assert loop.update(state, flat, 0x2000, 0x400, 0).last_peak & 0x200
+    assert loop.update(state, flat, KP, KI, 0).last_peak & 0x200
     for held in (replace(flat, extended=1), replace(flat, energy=10)):
-        after = loop.update(state, held, 0x2000, 0x400, 100)
+        after = loop.update(state, held, KP, KI, 100)
         assert (after.tau, after.nu, after.count) == (state.tau, state.nu, state.count)
-    for edge, step in ((edge_high, 1), (edge_low, -1)):
-        # An edge step onto the limit is not clamped, one past it is
-        start = step * (params.T_LIMIT - L // 2)
-        onto = loop.update(loop.CarrierState(tau=start << 24), replace(edge, timing=start), 0x2000, 0, 0)
-        past = loop.update(loop.CarrierState(tau=start << 24), replace(edge, timing=start + step), 0x2000, 0, 0)
-        assert (onto.tau, onto.limit) == (step * params.T_LIMIT << 24, False)
-        assert (past.tau, past.limit) == (step * params.T_LIMIT << 24, True)
-    held_edge = loop.update(state, replace(edge_low, extended=1), 0x2000, 0x400, 0)
+    # At half gain from one sample inside the limit, an edge measurement two samples out lands on
+    # the limit, and one that leaves T beyond it is clamped with mu = 0
+    limit = params.T_LIMIT
+    for edge, step, onto_timing, past_timing in ((edge_high, 1, limit - 2, limit), (edge_low, -1, 3 - limit, 2 - limit)):
+        inside = loop.CarrierState(tau=step * (limit - 1) << 24)
+        onto = loop.update(inside, replace(edge, timing=onto_timing), 0x8000, 0, 0)
+        past = loop.update(inside, replace(edge, timing=past_timing), 0x8000, 0, 0)
+        assert (onto.tau, onto.limit) == (step * limit << 24, False)
+        assert (past.tau, past.limit) == (step * limit << 24, True)
+    held_edge = loop.update(state, replace(edge_low, extended=1), KP, KI, 0)
     assert (held_edge.tau, held_edge.nu, held_edge.count) == (state.tau, state.nu, state.count)
 
 
