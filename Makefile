@@ -124,20 +124,25 @@ include flow/top/eco.mk
 
 include tests/signoff/signoff.mk
 
-# Sign-off from a clean checkout. The lane goes to GDS and through its own
-# run, its views are written from that run's parasitics, the top follows with
-# its post-route hold ECO, which is the layout signed off and handed over, and
-# the project's own scripts read both runs' layouts. Every step runs, and the
-# target fails at the end if any of them failed.
+# Sign-off from a clean checkout. The lane goes to GDS, and a run of its
+# timing check alone gives the extraction from which its views are written.
+# The top's flow and post-route ECO then run beside the lane's whole run,
+# which the top's own run needs first. The project's scripts read both runs'
+# layouts at the end. Every step runs, and the target fails at the end if any
+# of them failed.
 SIGNOFF_JOBS ?= 8
+LANE_EXTRACTION = $(CURDIR)/build/signoff_lane_extraction
 .PHONY: signoff handoff
 signoff:
 	status=0; \
 	$(MAKE) lane-final NUM_CORES=$(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/aligner_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) lane-abstract NUM_CORES=2 || status=1; \
+	signoff run signoff/aligner_lane.toml --only slack -j $(SIGNOFF_JOBS) --out $(LANE_EXTRACTION) || status=1; \
+	$(MAKE) lane-abstract NUM_CORES=2 LANE_PARASITICS=$(LANE_EXTRACTION)/parasitics || status=1; \
+	signoff run signoff/aligner_lane.toml -j 4 > $(CURDIR)/build/signoff_lane.log 2>&1 & lane_run=$$!; \
 	$(MAKE) top-final TOP_THREADS=$(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) top-eco TOP_THREADS=$(SIGNOFF_JOBS) || status=1; \
+	wait $$lane_run || status=1; \
+	tail -n 40 $(CURDIR)/build/signoff_lane.log; \
 	signoff run signoff/symbol_aligner.toml -D top_flow=$(TOP_ECO_WORK) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
