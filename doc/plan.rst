@@ -660,9 +660,7 @@ bound (the recovery checks of the reset synchronizers and the setup of the
 divider's reset synchronizer) against the clock pin, so the view times a reset
 as a synchronous input. Read against the top's own bound instead, the view
 would be optimistic by the clock latency inside the block (761 ps on
-``rst_n`` at SS). Finally, the path from ``ahb_hresetn`` to ``ahb_hreadyout``
-ends at an output port, so it is no check, and the view keeps the model
-writer's combinational arc (the longest path, at 5 ps of input slew).
+``rst_n`` at SS).
 
 On top-route-6 the views agree with the top's own timing within 3.7 ps on
 every ``rx_``, ``fft_`` and ``ahb_`` port at SS setup and FF hold (the table

@@ -133,7 +133,7 @@ proc with_reference {words sign} {
 # latency, so on such a path the flat timer drops the reference register's
 # arrival from the budget, and the shift added to a budget at either end is
 # taken off again. Each end is searched for, because that can change which
-# path is worst (ahb_hresetn to ahb_hreadyout).
+# path is worst.
 proc view_worst {side filter port} {
   set worst ""
   set slack ""
