@@ -56,13 +56,28 @@ lane-route: lane-cts
 lane-final: lane-route
 	$(LANE_STAGE) finish
 
+# Routing repair of the finished lane, in place: the nets in LANE_ECO_NETS
+# lose their wires and are routed again, then the finish is redone. In
+# lane-signoff-6 sign-off's routing check found two M1 spacing faults on
+# these nets of the peak picker, which the router's own check had passed.
+LANE_ECO_NETS ?= picker/weight/_0238_ picker/weight/_0239_
+.PHONY: lane-eco
+lane-eco: lane-final
+	test $(LANE_RESULTS)/7_2_eco.done -nt $(LANE_RESULTS)/5_route.odb || { \
+	  $(LANE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco_unroute.tcl RUN_LOG_NAME_STEM=7_0_eco_unroute \
+	    LANE_ECO_NETS="$(LANE_ECO_NETS)" && \
+	  $(LANE_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=7_1_eco_route \
+	    ECO_STAGE_IN=7_0_eco_unroute && \
+	  $(LANE_STAGE) do-6_final.sdc do-6_report do-gds && \
+	  touch $(LANE_RESULTS)/7_2_eco.done; }
+
 # Timing views and LEF, one session a corner. VIEW_STAGE=4_cts gives early
 # views from the built tree. Final views read sign-off's own extraction of
 # the corner (SS or FF) once the lane's sign-off run has made it.
 VIEW_STAGE ?= 6_final
 LANE_PARASITICS ?= $(CURDIR)/build/signoff/aligner_lane/parasitics
 # The three corners run side by side, each on one thread (about 15 minutes).
-lane-abstract: $(if $(filter 4_cts,$(VIEW_STAGE)),lane-cts,lane-final)
+lane-abstract: $(if $(filter 4_cts,$(VIEW_STAGE)),lane-cts,lane-eco)
 	status=0; pids=; \
 	for view in slow:SS fast:FF typ:TT; do \
 	  corner=$${view%:*}; spef=$(LANE_PARASITICS)/$${view#*:}.spef; \
@@ -135,7 +150,7 @@ LANE_EXTRACTION = $(CURDIR)/build/signoff_lane_extraction
 .PHONY: signoff handoff
 signoff:
 	status=0; \
-	$(MAKE) lane-final NUM_CORES=$(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) lane-eco NUM_CORES=$(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/aligner_lane.toml --only slack -j $(SIGNOFF_JOBS) --out $(LANE_EXTRACTION) || status=1; \
 	$(MAKE) lane-abstract NUM_CORES=2 LANE_PARASITICS=$(LANE_EXTRACTION)/parasitics || status=1; \
 	signoff run signoff/aligner_lane.toml -j 4 > $(CURDIR)/build/signoff_lane.log 2>&1 & lane_run=$$!; \

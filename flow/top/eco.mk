@@ -79,9 +79,9 @@ $(TOP_ECO_RESULTS)/7_2_eco_shift.odb: $(TOP_ECO_RESULTS)/7_1_eco_func.odb
 
 # When the hold sessions changed nothing, the route session leaves a mark
 # instead of a database, and the routed top's own files stand for the ECO.
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/7_2_eco_shift.odb flow/top/eco_route.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/7_2_eco_shift.odb flow/common/eco_route.tcl
 	rm -f $(TOP_ECO_RESULTS)/7_3_eco_unchanged
-	$(TOP_ECO_TIME) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
+	$(TOP_ECO_TIME) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=7_3_eco_route ECO_STAGE_IN=7_2_eco_shift
 	test ! -e $(TOP_ECO_RESULTS)/7_3_eco_unchanged || \
 	  for type in odb sdc; do cp $(TOP_ECO_RESULTS)/7_0_routed.$$type $(TOP_ECO_RESULTS)/6_1_fill.$$type || exit 1; done

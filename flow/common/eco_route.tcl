@@ -1,4 +1,4 @@
-# Detailed route and fillers of the top's hold ECO
+# Detailed route of the nets that an ECO left without wires, and fillers
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_STAGE_IN).odb
 set block [ord::get_db_block]
@@ -14,13 +14,13 @@ proc unrouted_nets {block} {
 }
 
 # Nets to route
-# Every net that the hold sessions touched lost its wires there, so a
+# Every net that the ECO touched lost its wires there, so a
 # database without unrouted nets means that the repair changed nothing.
 set unrouted [unrouted_nets $block]
 puts "eco: [llength $unrouted] nets to route"
 if {![llength $unrouted]} {
   set mark [open $::env(RESULTS_DIR)/7_3_eco_unchanged w]
-  puts $mark "The hold sessions changed no net of the routed top."
+  puts $mark "The ECO changed no net of the routed layout."
   close $mark
   exit
 }
