@@ -1,17 +1,17 @@
 name,figure,value
 aligner_lane,bench_lane_samples_per_cycle,1
-aligner_lane,cell_area_um2,8376.11
+aligner_lane,cell_area_um2,8376.55
 aligner_lane,core_area_um2,11358.3
 aligner_lane,die_area_um2,11836.8
 aligner_lane,excepted_endpoints,0
-aligner_lane,exceptions,2
-aligner_lane,hold_slack_ns,0.007071
+aligner_lane,exceptions,1
+aligner_lane,hold_slack_ns,0.011778
 aligner_lane,period_ns,0.941
-aligner_lane,power_mw,23.8906
-aligner_lane,setup_slack_ns,0.000336
-aligner_lane,synth_cells,55155
-aligner_lane,timed_endpoints,33561
-aligner_lane,wire_length_um,209897
+aligner_lane,power_mw,22.9409
+aligner_lane,setup_slack_ns,0.006894
+aligner_lane,synth_cells,55156
+aligner_lane,timed_endpoints,41837
+aligner_lane,wire_length_um,208453
 symbol_aligner,bench_lane_samples_per_cycle,1
 symbol_aligner,cell_area_um2,6087.86
 symbol_aligner,core_area_um2,173893

@@ -116,6 +116,17 @@ if {[string match *_func $mode]} {
   port_hold_repair
 }
 
+# scan_en port buffer
+# Mode shift times scan_en, and the repair delays it at the port, ahead of
+# the buffer that placement keeps. Kept, the buffer stopped the repair
+# (RSZ-3009, insert_buffer failed on drvr_pin 'scan_en'), so it is released
+# here. The port's buffer chain is kept again after the repair.
+if {[string match *_shift $mode]} {
+  foreach iterm [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+  }
+}
+
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
