@@ -141,7 +141,10 @@ if {$repair eq "slew"} {
   puts "eco: [slew_violations] pins over the slew limit before"
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -verbose
 } else {
+  source [file join [file dirname [info script]] .. common kept_loads.tcl]
+  set guarded [keep_nets_with_kept_loads $block]
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  foreach net $guarded { $net setDoNotTouch 0 }
 }
 foreach net $setup_kept { $net setDoNotTouch 0 }
 foreach net $released { $net setDoNotTouch 1 }

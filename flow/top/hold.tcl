@@ -127,9 +127,12 @@ if {[string match *_shift $mode]} {
   }
 }
 
+source [file join [file dirname [info script]] .. common kept_loads.tcl]
+set guarded [keep_nets_with_kept_loads [ord::get_db_block]]
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach net $guarded { $net setDoNotTouch 0 }
 
 # Shift hold cells
 # The setup repair after global routing times the scan paths at the clk_core
