@@ -153,3 +153,4 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
                                  -critical_nets_percentage 10 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/pre_drt.tcl

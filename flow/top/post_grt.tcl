@@ -4,6 +4,17 @@
 # over a lane is farther than that from the nearest row. The same repair runs
 # here with the top's own displacement limit.
 
+# Legalization after each change, on placement estimates
+# In this OpenROAD release a second route of the top in one session stopped
+# top-route-13 three times: an incremental route of the changed nets in the
+# 3D maze router (GRT-0183, heap underflow), the legalizer's callback into it
+# and a full route from scratch (both segmentation faults). The repairs here
+# therefore read placement estimates, and the detailed route stage routes
+# the top globally again in a session of its own (pre_drt.tcl).
+proc route_again {report} {
+  detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+}
+
 # test_mode
 # The port buffers leave out inputs under case analysis, and the repair does
 # not buffer a constant net, so test_mode drove its nine loads at the clock
@@ -47,15 +58,13 @@ foreach inst [$block getInsts] {
     lappend shift_hold_cells $inst
   }
 }
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 foreach inst $shift_hold_cells { $inst setDoNotTouch 1 }
 puts "post_grt: [llength $shift_hold_cells] kept shift hold cells released for the slew repair"
-global_route -start_incremental
-detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+route_again congestion_post_repair_design.rpt
 
 # Clock branches against the global routes
 # The register branches were padded at the tree step against placement
@@ -64,7 +73,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # port budgets counted from too late an edge (run top-route-2). Each
 # register branch loses or gains pads until it meets the lanes again.
 source /opt/signoff/sdc.tcl
-set ::clock_estimate -global_routing
+set ::clock_estimate -placement
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set pad_cell BUFx4_ASAP7_75t_L
@@ -92,7 +101,6 @@ foreach {name net target} $branches {
   lappend changes $name $net $count $sinks
 }
 
-global_route -start_incremental
 foreach {name net count sinks} $changes {
   if {$count > 0} {
     remove_pads $name $count
@@ -105,29 +113,24 @@ foreach {name net count sinks} $changes {
   }
 }
 global_connect
-detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock.rpt
+route_again congestion_post_clock.rpt
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach {name net count sinks} $changes {
   puts [format "post_grt: %s now at %.1f ps" $name [mean_latency $sinks]]
 }
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_timing_helper
-global_route -start_incremental
-detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+route_again congestion_post_repair_timing.rpt
 
 # Wide clock leaves, once the repairs have moved their registers
-global_route -start_incremental
 split_wide_leaves 60
 global_connect
-detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_leaves.rpt
+route_again congestion_post_leaves.rpt
 
 check_placement -verbose
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
