@@ -152,6 +152,15 @@ def test_drift_is_followed(drift):
         check_followed(follow(200 + seed, 60, 0.0, drift), drift, 20)
 
 
+@pytest.mark.parametrize("start", [-4.0, 2.9375, 3.0])
+@pytest.mark.parametrize("drift", [-0.25, 0.0, 0.25])
+def test_start_at_the_window_edges_settles(start, drift):
+    # The interface specification's figure covers every start in the window: an upper start that
+    # moves early is followed upward first, and one at the top edge that moves late leaves at once
+    for seed in range(4):
+        check_followed(follow(600 + seed, 70, start, drift), drift, 35)
+
+
 @pytest.mark.parametrize("drift, settled", [(0.5, 30), (-0.5, 30), (0.75, 80), (-0.75, 30), (1.0, 130), (-1.0, 40)])
 def test_drift_up_to_the_clamp_is_followed(drift, settled):
     # The window reaches 3 samples late and 4 early and the capture's timing is a symbol old, so a
