@@ -365,9 +365,13 @@ re-enable the carrier so that it seeds again. The block does not re-centre
 itself, because the deframer's reference has to move with it.
 
 The loop follows a constant drift up to its clamp of one sample per symbol
-(about 228 ppm). From a newly enabled carrier it settles within about 25
-symbols up to half a sample per symbol (114 ppm) in either direction. Above
-that it takes longer, up to about 110 symbols for a start that moves late
+(about 228 ppm). From a newly enabled carrier whose start lies in the search
+window and drifts by at most a quarter sample per symbol (57 ppm), the
+estimate is within two samples from symbol 35 on (interface specification,
+Tracking loop). At up to half a sample per symbol (114 ppm) in either
+direction, 95% of the reference model's runs settle within about 20 symbols
+from a start at the centre of the window and about 50 from its edges. Above
+that it takes longer, up to about 130 symbols for a start that moves late
 near the clamp (design plan, Tracking range). A known drift can be written
 to ``OFFSET`` to start the loop from it.
 

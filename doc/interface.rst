@@ -253,10 +253,13 @@ At the reset gains, take a carrier that is enabled with ``tau = 0`` and
 by at most a quarter sample per symbol (57 ppm), and whose symbols are
 noise-like with a prefix that is an exact copy. Counting the symbol whose
 ``rx_sop`` seeds the carrier as symbol 0, the estimate that the window of
-symbol 20 or any later symbol uses lies within two samples of the true start,
+symbol 35 or any later symbol uses lies within two samples of the true start,
 about the scatter of one measurement, and ``OFFSET`` over those symbols
-averages to within 0.1 sample per symbol of the drift. Larger drifts up to
-the clamp are followed too, but settle later (design plan, Tracking range).
+averages to within 0.1 sample per symbol of the drift. That scatter comes
+from the data: over this range of starts and drifts the reference model puts
+about one of these windows in 100,000 further off, in its runs none by more
+than 2.5 samples. Larger drifts up to the clamp are followed too, but settle later
+(design plan, Tracking range).
 
 After an update, ``T``, ``mu`` and ``step`` are sent to the lane. The path
 from the ``clk_half`` edge that presents the record to the ``clk_core`` edge at

@@ -181,39 +181,74 @@ about one symbol's drift past ``T_cap`` even when the loop has caught up.
 The window reaches 3 samples late and 4 early, which leaves less room for a
 start that moves late. While the loop catches up with such a start, the
 error that it sees is held to about 3 samples less the drift, so ``nu`` grows
-slowly, and at the clamp ``nu`` can't pass the drift to make up the lag. The reference model with Gaussian symbols (standard deviation 6000,
-exact-copy prefixes, 16 seeds from ``tau = 0`` and ``nu = 0``) gives the
-symbol from which the estimate stays within two samples of the true start.
-Symbol 2 is the first that has a measured estimate.
+slowly, and at the clamp ``nu`` can't pass the drift to make up the lag.
+
+A start away from the centre of the window settles later. The loop starts
+from ``tau = 0`` and ``nu = 0``, so the offset first drives ``nu`` toward
+itself: a start in the upper half that moves early is followed upward while
+``nu`` grows, and is reached late once it has turned. A start at the top edge
+that moves late leaves the window at once and is held to the edge error.
+
+The reference model gives the symbol from which the estimate stays within
+two samples of the true start (run model-settling-1: Gaussian symbols of
+standard deviation 6000 with exact-copy prefixes, 64 seeds of 200 symbols,
+the carrier enabled with ``tau = 0`` and ``nu = 0``). Each cell is the
+median and the 95th percentile over the seeds, first for a true start of 0
+at the seeding ``rx_sop``, then for the later of the window's two edges,
+starts of -4 and +3. Symbol 2 is the first that has a measured estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Drift (sample per symbol)
      - Offset (ppm)
-     - Settled, start moving late
-     - Settled, start moving early
+     - Start 0, moving late
+     - Start 0, moving early
+     - Start -4 or +3, moving late
+     - Start -4 or +3, moving early
    * - 0.25
      - 57
-     - 2
-     - 14
+     - 2 / 2
+     - 2 / 2
+     - 4 / 21 (-4)
+     - 20 / 24 (+3)
    * - 0.5
      - 114
-     - 24
-     - 18
+     - 16 / 21
+     - 15 / 18
+     - 30 / 52 (-4)
+     - 21 / 23 (+3)
    * - 0.75
      - 171
-     - 69
-     - 22
+     - 42 / 65
+     - 20 / 22
+     - 50 / 74 (-4)
+     - 24 / 27 (+3)
    * - 1
      - 228
-     - 111
-     - 28
+     - 104 / 119
+     - 26 / 29
+     - 117 / 133 (-4)
+     - 32 / 36 (-4)
+
+Over every start of the window in steps of 1/16 sample and drifts up to a
+quarter sample per symbol either way, with a seed for each run (32 seeds,
+32,544 runs of 120 symbols), the estimate is within two samples from symbol
+35 on in all but 22 of 2.8 million windows, none more than 2.25 samples off.
+Those 22 come from 12 runs spread over the whole range of starts, at 0 to 15
+in a million in each whole-sample range of starts, and one among the 288 runs
+from +3. From symbol 20 on, 728 runs have a window beyond two samples, up to
+2.85 samples off, at 378 to 4,917 in a million for starts of +1 or more and
+4 to 19 in a million below. A second sweep with other
+seeds, not used to choose symbol 35, gives 20 windows from symbol 35 on, none
+more than 2.44 samples off (run model-settling-2).
 
 Once settled, ``OFFSET`` averages to the drift within 0.03 sample per symbol
-in every case. So the loop follows any drift up to its clamp, and at the reset
-gains it settles within about 25 symbols up to half a sample per symbol
-either way. The 10 ppm of the realignment window is 0.044 sample per symbol.
+in every run of the table, over the rest of its 200 symbols. So the loop follows any drift up to its clamp, and at the
+reset gains and up to half a sample per symbol either way it settles within
+about 20 symbols from a start at the centre of the window and about 50 from
+its edges in 95% of runs. The 10 ppm of the realignment window is 0.044
+sample per symbol.
 
 Clocks
 ------

@@ -640,3 +640,21 @@ written by ``signoff run --record``.
      - none
      - 0 (LVS, DRC and routing pass); no slew miss
      - 6,375 um2 of the top's own cells
+   * - model-settling-1
+     - model
+     - reference-model sweep of the tracking loop's settling over starts -4 to +3 and drifts up to a quarter sample per symbol, and the Tracking range tables; within two samples from symbol 35 on but for 22 of 2.8 million windows
+     -
+     -
+     -
+     -
+     -
+     -
+   * - model-settling-2
+     - model
+     - the same sweep on other seeds, not used to choose symbol 35: 20 of 2.8 million windows beyond two samples from symbol 35 on, none beyond 2.44
+     -
+     -
+     -
+     -
+     -
+     -

@@ -55,9 +55,11 @@ package aligner_tb_pkg;
   localparam int T_LIMIT = 224;
   localparam longint OFFSET_LIMIT = 64'd1 << 24;
 
-  // Settled tracking at the reset gains, for a start inside the search window and at most a quarter
-  // sample of drift per symbol (2^-12 sample units): from symbol 20 on, the estimate within two
-  // samples and the mean OFFSET within a tenth of a sample per symbol (2^-24 sample units)
+  // Settled tracking, for the cases' carriers that start inside the search window with at most a
+  // quarter sample of drift per symbol (2^-12 sample units): from symbol 20 on, the estimate within
+  // two samples and the mean OFFSET within a tenth of a sample per symbol (2^-24 sample units). The
+  // interface specification gives symbol 35 for any such start and any data; the cases' own starts
+  // and symbols settle earlier, and the check holds them to that.
   localparam int TRACK_SETTLED = 20;
   localparam longint TRACK_DRIFT = 1024;
   localparam longint TRACK_TIMING = 64'd2 << 24;

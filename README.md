@@ -70,6 +70,14 @@ RTL of both levels passes its twelve bench runs against the reference model
 with full line and branch coverage, and the gate-level runs pass on both
 levels' final netlists (lane-signoff-7, top-signoff-17).
 
+At the reset gains, a carrier whose start lies anywhere in the search window
+and drifts by up to a quarter sample per symbol is tracked within two samples
+from symbol 35 on (interface specification, Tracking loop). In the reference
+model about one window in 100,000 lies further off after that, none beyond
+2.5 samples (model-settling-1, and model-settling-2 on other seeds). The
+model's tests check starts of -4, +2.94 and +3 against it, and the bench
+holds its own cases to symbol 20.
+
 The lane was laid out again on the current RTL and constraints
 (lane-route-6, with the fourth insertion-delay attempt's tree and a routing
 ECO of two nets). It passes every check: setup +7.3 ps at SS, hold +11.8 ps
