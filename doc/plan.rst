@@ -184,10 +184,11 @@ error that it sees is held to about 3 samples less the drift, so ``nu`` grows
 slowly, and at the clamp ``nu`` can't pass the drift to make up the lag.
 
 A start away from the centre of the window settles later. The loop starts
-from ``tau = 0`` and ``nu = 0``, so the offset first drives ``nu`` toward
-itself: a start in the upper half that moves early is followed upward while
-``nu`` grows, and is reached late once it has turned. A start at the top edge
-that moves late leaves the window at once and is held to the edge error.
+from ``tau = 0`` and ``nu = 0``, so the first errors, all of the start's
+sign, drive ``nu`` that way: a start in the upper half that moves early is
+followed upward while ``nu`` grows, and is reached late once ``nu`` has
+turned. A start at the top edge that moves late leaves the window at once
+and is held to the edge error.
 
 The reference model gives the symbol from which the estimate stays within
 two samples of the true start (run model-settling-1: Gaussian symbols of
@@ -239,16 +240,16 @@ Those 22 come from 12 runs spread over the whole range of starts, at 0 to 15
 in a million in each whole-sample range of starts, and one among the 288 runs
 from +3. From symbol 20 on, 728 runs have a window beyond two samples, up to
 2.85 samples off, at 378 to 4,917 in a million for starts of +1 or more and
-4 to 19 in a million below. A second sweep with other
-seeds, not used to choose symbol 35, gives 20 windows from symbol 35 on, none
-more than 2.44 samples off (run model-settling-2).
+4 to 19 in a million below. A second sweep with other seeds, not used to
+choose symbol 35, gives 20 windows from symbol 35 on, none more than 2.44
+samples off (run model-settling-2).
 
 Once settled, ``OFFSET`` averages to the drift within 0.03 sample per symbol
-in every run of the table, over the rest of its 200 symbols. So the loop follows any drift up to its clamp, and at the
-reset gains and up to half a sample per symbol either way it settles within
-about 20 symbols from a start at the centre of the window and about 50 from
-its edges in 95% of runs. The 10 ppm of the realignment window is 0.044
-sample per symbol.
+in every run of the table, over the rest of its 200 symbols. So the loop
+follows any drift up to its clamp, and at the reset gains and up to half a
+sample per symbol either way it settles within about 20 symbols from a start
+at the centre of the window and about 50 from its edges in 95% of runs. The
+10 ppm of the realignment window is 0.044 sample per symbol.
 
 Clocks
 ------
