@@ -569,6 +569,30 @@ module symbol_aligner_tb;
     for (int q = 0; q < 16; q++) active_window[q] = -1;
   endtask
 
+  // A CONTROL write reaches the lanes within 4 clk_quarter cycles, 16 clk_core cycles, and an output
+  // leaves the FFT port 14 clk_core cycles after its input sample is accepted (interface specification,
+  // Register bus, and Resampler and framer). Two cycles more cover the write's alignment to
+  // the lanes' clocks. By then a carrier whose enable bit the write cleared has sent the last sample of
+  // its window in flight, so the monitor ends that window there, and any later sample of the carrier
+  // must open a new window with fft_sop. A write that sets the bit again in the meantime may come
+  // before the lane has seen it cleared, and then the window stays open.
+  localparam int DISABLE_CYCLES = 4 * 4 + 14 + 2;
+  longint enable_written [16] = '{default: -1};
+
+  task automatic control_written(logic [31:0] value);
+    for (int q = 0; q < 16; q++)
+      if (value[q]) enable_written[q] = core_cycle;
+    fork
+      begin
+        automatic logic [15:0] cleared = ~value[15:0];
+        automatic longint written = core_cycle;
+        repeat (DISABLE_CYCLES) @(posedge clk_core);
+        for (int q = 0; q < 16; q++)
+          if (cleared[q] && enable_written[q] < written) close_window(q, "cut short by disabling its carrier");
+      end
+    join_none
+  endtask
+
   // Bus master; signals change half a nanosecond after the clk_ahb edge
   localparam real AHB_DRIVE = 0.5;
   localparam real AHB_SAMPLE = 3.2;
@@ -638,6 +662,7 @@ module symbol_aligner_tb;
       end
     end
     ahb_hwdata = $urandom;
+    if (write && status == STATUS_OKAY && address == REG_CONTROL) control_written(write_data);
     if (trace_bus)
       $display("[%0t] bus %s %03h size %0d data %08h status %0d waits %0d", $time, write ? "write" : "read",
                address, size, write ? write_data : read_data, status, waits);
