@@ -658,3 +658,12 @@ written by ``signoff run --record``.
      -
      -
      -
+   * - top-mutants-4
+     - top
+     - bench check added for a framer fault that passed every run (output count kept through an enable change): the monitor ends a disabled carrier's window 32 ``clk_core`` cycles after the CONTROL write; the fault fails ``config_change``, the RTL passes all twelve runs
+     -
+     -
+     -
+     -
+     -
+     -
