@@ -13,6 +13,11 @@ the one whose rx_sop seeds the carrier, and symbol 2 is the first with a measure
   table   the design plan's Tracking range table at one start: for each drift, the symbol from
           which the estimate stays within two samples, as the median and the 95th percentile
           over seeds.
+  pullin  fixed starts beyond the window (-10 and +10 by default), with optional noise added to
+          every sample after the prefix copy: the symbol from which the estimate stays within two
+          samples, the overshoot past the true start with the symbol of its peak, and the largest
+          swing back after that peak, as the median, the 95th and 99th percentiles and the largest
+          over seeds.
 
 The figures are printed, not checked; the documents cite the run that printed them.
 """
@@ -58,9 +63,22 @@ def one_run(job):
     return start, drift, seed, over, worst, offset, own
 
 
-def run_all(jobs, workers):
+def run_all(jobs, workers, task=one_run):
     with ProcessPoolExecutor(workers) as pool:
-        return list(pool.map(one_run, jobs, chunksize=8))
+        return list(pool.map(task, jobs, chunksize=8))
+
+
+def pull_in_run(job):
+    """(start, settled symbol, overshoot, symbol of the overshoot's peak, largest swing back after
+    it) of one run at zero drift."""
+    seed, symbols, start, noise = job
+    rows = test_model.follow(seed, symbols, start, 0.0, noise)
+    over = [(symbol, error) for symbol, error, _ in rows if abs(error) > TOLERANCE]
+    # The error starts at -start, so an overshoot is an error of the start's own sign
+    past = [(np.sign(start) * error, symbol) for symbol, error, _ in rows]
+    overshoot, peak = max(past)
+    back = max([-error for error, symbol in past if symbol > peak] + [0.0])
+    return start, settled(over), max(overshoot, 0.0), peak, back
 
 
 def sweep(args):
@@ -123,17 +141,42 @@ def table(args):
         print("  drift %-5g moving late %-24s moving early %s" % (drift, cells[0], cells[1]))
 
 
+def spread(values):
+    values = sorted(values)
+    rank = [values[int(np.ceil(share * len(values))) - 1] for share in (0.95, 0.99)]
+    return "%g / %g / %g / %g" % (np.median(values), rank[0], rank[1], values[-1])
+
+
+def pull_in(args):
+    starts = [float(value) for value in args.starts.split(",")]
+    jobs = [(args.seed_base + index, args.symbols, start, args.noise) for index, (start, _) in
+            enumerate(itertools.product(starts, range(args.seeds)))]
+    results = run_all(jobs, args.jobs, pull_in_run)
+    print("pullin: starts %s at zero drift, noise %g on I and Q, %d seeds each (from %d), symbols 2 to %d; "
+          "median / 95th percentile / 99th percentile / largest over seeds"
+          % (" ".join("%+g" % start for start in starts), args.noise, args.seeds, args.seed_base, args.symbols))
+    for start in starts:
+        chosen = [r for r in results if r[0] == start]
+        late = sum(1 for r in chosen if r[1] > args.symbols)
+        print("  start %+g: within two samples from symbol %s, overshoot %s samples at symbol %s, "
+              "swing back after it %s samples, %d runs not settled"
+              % (start, spread(r[1] for r in chosen), spread(round(r[2], 2) for r in chosen),
+                 spread(r[3] for r in chosen), spread(round(r[4], 2) for r in chosen), late))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("mode", choices=("sweep", "table"))
+    parser.add_argument("mode", choices=("sweep", "table", "pullin"))
     parser.add_argument("--seeds", type=int, default=32)
     parser.add_argument("--seed-base", type=int, default=100000)
     parser.add_argument("--symbols", type=int, default=120)
     parser.add_argument("--start-step", type=float, default=0.0625)
     parser.add_argument("--start", type=float, default=0.0)
+    parser.add_argument("--starts", default="-10,10")
+    parser.add_argument("--noise", type=float, default=0.0)
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
-    sweep(args) if args.mode == "sweep" else table(args)
+    {"sweep": sweep, "table": table, "pullin": pull_in}[args.mode](args)
 
 
 if __name__ == "__main__":

@@ -56,9 +56,10 @@ def check_settled(estimates, true_start, tolerance=0.4):
     assert abs(estimates[-1] - estimates[-2]) < 1e-3, "still moving"
 
 
-def gaussian_stream(seed, symbols, start, drift, deviation=6000.0, pre=300):
+def gaussian_stream(seed, symbols, start, drift, deviation=6000.0, pre=300, noise=0.0):
     """Gaussian I and Q with exact-copy prefixes. Symbol s starts start + s * drift samples after its
-    nominal start, as a phase ramp over the body's bins, so the copy holds for any delay."""
+    nominal start, as a phase ramp over the body's bins, so the copy holds for any delay. Noise of
+    standard deviation `noise` on I and Q is added after the copy."""
     rng = np.random.default_rng(seed)
     length = pre + (symbols + 1) * params.SYMBOL_NORMAL
     samples = np.zeros(length, dtype=complex)
@@ -71,13 +72,15 @@ def gaussian_stream(seed, symbols, start, drift, deviation=6000.0, pre=300):
         body = np.fft.ifft(spectrum) * np.sqrt(params.BODY) * deviation
         n = np.arange(max(int(np.ceil(begin)), 0), min(int(np.ceil(begin + params.SYMBOL_NORMAL + drift)), length))
         samples[n] = body[(n - whole - params.CP_NORMAL) % params.BODY]
+    if noise:
+        samples += noise * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
     quantized = [np.clip(np.round(part), -32768, 32767).astype(np.int64) for part in (samples.real, samples.imag)]
     return quantized[0], quantized[1], pre
 
 
-def follow(seed, symbols, start, drift):
+def follow(seed, symbols, start, drift, noise=0.0):
     """(symbol, estimate minus true start, OFFSET) in samples after each update, at the reset gains."""
-    stream_i, stream_q, pre = gaussian_stream(seed, symbols, start, drift)
+    stream_i, stream_q, pre = gaussian_stream(seed, symbols, start, drift, noise=noise)
     state = loop.CarrierState()
     history = [state, state]
     rows = []
