@@ -172,9 +172,31 @@ on lag 0 or lag 7 while the start lies well inside the window. We take such
 an edge peak as a measurement at its own lag, without interpolation, and give
 it the normal update, so that this noise averages out like any other. A start
 beyond the window peaks on its edge at every symbol, which holds the error to
-3 or 4 samples. The loop still gets there at its own rate: a start 10
-samples out settles in about 40 symbols, after one overshoot of up to 4.5
-samples from the integrator.
+3 or 4 samples. The loop still gets there at its own rate, and the integrator
+then carries the estimate past the start once. The overshoot is larger for an
+early start, because the start then lies beyond the late edge, which holds the
+error to 3 samples while ``OFFSET`` still drives the estimate down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start at symbol 0
+     - Within two samples from symbol
+     - Overshoot (samples)
+   * - -10
+     - 38 / 42 / 44
+     - 3.6 / 4.4 / 4.8 (largest 6.3)
+   * - +10
+     - 36 / 39 / 40
+     - 2.7 / 3.1 / 3.4 (largest 3.9)
+
+Each cell gives the median and the 95th and 99th percentiles over 8,192 runs
+of the reference model at each start (run model-pullin-1: Gaussian symbols of
+standard deviation 6000 with exact-copy prefixes, no drift, the carrier
+enabled with ``tau = 0`` and ``nu = 0``). The overshoot peaks around symbol 27
+from -10 and symbol 30 from +10. The slowest run is within two samples from
+symbol 63 on. Noise of standard deviation 200 on every sample moves none of
+the percentiles by more than one symbol or 0.1 sample.
 
 A capture uses the timing of the symbol before, so a drifting start lies
 about one symbol's drift past ``T_cap`` even when the loop has caught up.

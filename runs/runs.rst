@@ -667,3 +667,12 @@ written by ``signoff run --record``.
      -
      -
      -
+   * - model-pullin-1
+     - model
+     - reference-model pull-in from starts of -10 and +10 at zero drift, 8,192 seeds each: within two samples from symbol 44 (-10) and 40 (+10) in 99% of runs, overshoot 4.8 and 3.4 samples in 99%, 6.26 at most; noise of 200 moves the percentiles by at most one symbol
+     -
+     -
+     -
+     -
+     -
+     -

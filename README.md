@@ -130,10 +130,10 @@ Mutant survivors: the lane's five are equivalent or not observable at the
 ports (lane-mutants-1), and none has a test. Of the top's eight, survivor 1
 (lane 2's resampler, bit 2 of the second Horner product's sum row) is proved
 equivalent with Yosys (top-mutants-3), and the other seven are the ones that
-top-mutants-1 worked through. A one-line framer fault, an output
-count kept running through an enable change, passed every bench run while
-the monitor kept a disabled carrier's window open. The monitor now ends that
-window 32 `clk_core` cycles after the CONTROL write, and the fault fails
+top-mutants-1 worked through. The bench's FFT port monitor ends a
+carrier's window 32 `clk_core` cycles after a CONTROL write clears its
+enable bit, and any sample after that without `fft_sop` fails. A framer fault that
+keeps its output count through an enable change therefore fails
 `config_change` (top-mutants-4). A fault that delays the cut by fewer than
 about 28 cycles would still pass. The bench's runs take 43 to 55 s in all,
 over the 40 s above which sign-off notes that gatesim and mutants become
